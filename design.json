@@ -43,7 +43,11 @@
       "+test=fabric_reset",
       "+test=bypass",
       "+test=latency",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=short_fabric_reset",
+      "+test=missing_map",
+      "+test=core_reset_tables",
+      "+test=short_core_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and were given only the requirements and the plan. Each finding below
 came with a failing case, and the plan was changed for every one. The last
 column names the test or run that covers it. Bench runs are named by their
-plusarg in ``design.json``.
+plusarg in ``design.json``. A second reading of the plan against the
+requirements, again without running anything, gave R13 to R16. Each held
+for the plan as written. R13 and R15 changed the design or its
+specification, and R14 and R16 were already handled by the design and
+gained a directed test.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +140,46 @@ plusarg in ``design.json``.
        valid out.
      - A bench check in every run that ``cand_word`` is zero whenever
        ``cand_valid`` is low, including after one isolated cluster.
+   * - R13
+     - A fabric reset shorter than a cycle (15 to 21 ns) meets a write whose
+       request the core has already sampled. The core still takes the write
+       and raises its acknowledge after the reset has ended. The next read
+       samples the acknowledge low once and then high, and completes with
+       OKAY and the held data of the old access.
+     - serious
+     - The fabric starts no request before the fifth edge after its reset
+       ends, which is later than any stale acknowledge. The interrupted
+       access is performed at most once and before any later one. No
+       minimum reset length is required.
+     - Bench run ``test=short_fabric_reset``: the case's timing, then the
+       reset swept over a fabric period with several widths.
+   * - R14
+     - A crossing whose strip map is missing leaves its delay-line entry
+       unwritten, so 256 crossings later the lanes pair new calorimeter
+       clusters with old strip clusters.
+     - serious
+     - Already so in the design: every crossing writes all four SRAMs, and
+       a plane without a valid map is written as empty slots. The rule is
+       now stated in the specification.
+     - Bench run ``test=missing_map``: both maps, then only the Y map,
+       missing 256 crossings after a crossing with clusters.
+   * - R15
+     - A core reset that meets a table read or write inside the SRAM's
+       set-up or hold window can overwrite a stored word, while the plan
+       lets software keep the tables through the reset.
+     - moderate
+     - Tables are undefined after a core reset. The lane enables reset to 0
+       and software reloads the tables before enabling a lane.
+     - Bench run ``test=core_reset_tables``: enables read 0 and no
+       candidate leaves until the tables are reloaded and the lanes
+       enabled.
+   * - R16
+     - A short core reset (0 to 2 ns) lets the core accept a new write
+       request before the fabric has seen the reset flag. The slave then
+       answers ERROR, and the core performs the write anyway.
+     - serious
+     - Already so in the design: the core-down flag is also synchronized
+       into the core domain, reset to the set state, and the core takes no
+       request until it sees the flag clear.
+     - Bench run ``test=short_core_reset``: the case's timing, then the
+       reset swept against the write.

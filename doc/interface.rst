@@ -32,8 +32,8 @@ Ports
    * - ``rst_fabric_n``
      - in
      - ``clk_fabric``
-     - Fabric domain reset (HRESETn), active low, released in step with
-       ``clk_fabric`` and held for at least four ``clk_fabric`` cycles.
+     - Fabric domain reset (HRESETn), active low, asserted at any time and
+       released in step with ``clk_fabric``. Any length is allowed.
    * - ``bx_start``
      - in
      - ``clk_core``
@@ -107,7 +107,12 @@ ignored. A core reset alone has these effects.
 * Every core register returns to its reset value (see the register map), the
   lanes and the delay line are emptied, and every delay-line entry counts as
   empty again. ``cand0_valid`` and ``cand1_valid`` are low during the reset.
-* Table contents are kept, since the tables are SRAMs.
+* Table contents are undefined after a core reset. The reset clears the
+  registers that drive the SRAM addresses at any moment, and if that meets a
+  lane read or a table write inside the SRAM's set-up or hold window, a
+  stored word can be overwritten. ``CONTROL`` resets to 0, so both lanes stay
+  disabled until software has reloaded their tables and enabled them
+  again.
 * While the core domain is in reset, and until the fabric side has seen it
   leave reset (up to six ``clk_fabric`` cycles after the core leaves
   reset), every AHB transfer ends with ERROR. A transfer that was waiting on
@@ -121,10 +126,19 @@ ignored. A core reset alone has these effects.
 ``rst_fabric_n`` drives the fabric domain directly, so the slave can take a
 transfer in the first cycle after it rises. A fabric reset alone returns the
 AHB slave to idle and leaves the core domain running. Configuration
-registers and tables keep their values. A transfer that the reset interrupts
-is performed at most once, and never after the reset ends. The four-cycle
-minimum length of the reset gives the core side time to see the request
-fall and to finish or drop an access that it has already taken.
+registers and tables keep their values. The reset can be of any length,
+even shorter than a ``clk_fabric`` cycle.
+
+The core side sees the request fall within three ``clk_core`` cycles of the
+reset's assertion. An access that it took before then is completed but
+never acknowledged, and a register write still waiting for its edge is
+dropped. An interrupted transfer is therefore performed at most once, and
+only if the core took it within those three cycles. After the reset the
+slave accepts a transfer at once but starts its access only from the fifth
+``clk_fabric`` edge after the release. By then the core has finished or
+dropped the interrupted access, so the new transfer never takes that
+access's acknowledge or read data as its own, and its access comes after
+the interrupted one.
 
 Function
 --------
@@ -136,8 +150,10 @@ A crossing starts in each registered cycle in which ``bx_start`` is high,
 and its second cycle is the next one. The X map of the crossing must arrive
 in the first cycle (``strip_plane`` = 0) and the Y map in the second
 (``strip_plane`` = 1). A plane whose map is absent (``strip_valid`` low) or
-arrives in the wrong cycle reads as having no hits. Crossings are counted
-from 1 after each core reset.
+arrives in the wrong cycle reads as having no hits. Every crossing writes its
+delay-line entry in all four SRAMs, so such a plane is written as empty
+slots (0xFF) and the entry never keeps the clusters of the crossing 256
+earlier. Crossings are counted from 1 after each core reset.
 
 The status bit ``FRAMING`` is set when, after the first ``bx_start`` since
 reset, ``bx_start`` is high or low in two cycles in a row. The status bit
@@ -337,8 +353,9 @@ Bits not listed read as 0 and ignore writes.
      - none
      - Writes the entry in both lanes' position tables. A read gets ERROR.
 
-Tables hold random data after power-up and keep their contents through
-either reset.
+Tables hold random data after power-up. They keep their contents through a
+fabric reset and are undefined after a core reset (see Resets), so software
+reloads them before it sets the lane enables in ``CONTROL``.
 
 AHB-Lite transfers
 ------------------
@@ -399,7 +416,7 @@ Where two requests meet on one address or resource, the outcome is as below.
        reset ends.
    * - AHB access against a fabric reset
      - The transfer ends with the reset. Its access is performed at most
-       once, and never after the reset ends.
+       once, before any access of a later transfer (see Resets).
    * - Two AHB transfers in a row
      - Performed in order. The second waits until the first has completed.
 

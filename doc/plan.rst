@@ -165,7 +165,10 @@ does not define.
 written before a core reset belong to another run. A count of crossings
 since the core reset, saturating above 255, tells whether the entry for
 crossing k + 1 - L has been written since the reset (k + 1 - L of at least
-1). An entry that has not is delivered as the empty list.
+1). An entry that has not is delivered as the empty list. Every crossing
+writes all four SRAMs, whether or not its maps were valid, so a plane
+without a valid map is stored as empty slots and an entry never carries
+the clusters of the crossing 256 earlier.
 
 Lanes
 -----
@@ -258,6 +261,14 @@ port-0 write of the same cycle and catches the write data in a bypass
 register, which is muxed over the captured word one stage later, so the
 half-cycle path keeps no logic.
 
+A core reset clears the registers that drive the table addresses at any
+moment. Ordinary set-up and hold analysis does not cover that, and if it
+happens inside the SRAM's window, the macro can open two word lines at once
+or cut a port-0 write short and overwrite a stored word. We therefore treat
+all four tables and the delay SRAMs as undefined after a core reset. The
+delay line already ignores entries written before the reset, and the lane
+enables reset to 0, so software reloads the tables before it enables a lane.
+
 Configuration crossing
 ----------------------
 
@@ -286,8 +297,14 @@ Resets are handled by these rules.
   missed. The fabric reads the flag through a synchronizer, ends a pending
   transfer with ERROR, drops its request and waits for the acknowledge to
   fall before it clears the flag.
-* The fabric's acknowledge synchronizer resets to busy, so the first
-  transfer after a fabric reset waits until the acknowledge is low.
+* The fabric's acknowledge synchronizer resets to busy, and the fabric
+  starts no request before the fifth ``clk_fabric`` edge after its reset
+  ends. A fabric reset can be shorter than a cycle, and the core can take
+  the old request and hold its acknowledge high until four ``clk_core``
+  cycles (50 ns) after the reset falls. The fifth edge after the release
+  comes at least 80 ns after the fall, so the synchronizer has sampled the
+  stale acknowledge low by then and the next transfer cannot complete on
+  it.
 
 Floorplan
 ---------

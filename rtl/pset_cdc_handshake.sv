@@ -43,9 +43,24 @@ module pset_cdc_handshake (
   logic [31:0] held_write_data;
   logic [31:0] held_read_data;
 
+  // Settling after a fabric reset
+  // The reset can be shorter than a cycle, and the core can still take the
+  // old request and hold its acknowledge high until four core cycles after
+  // the reset falls. No new request starts before the fifth fabric edge after
+  // the release, so a stale acknowledge is gone before the synchronizer
+  // samples for the next transfer.
+  logic [4:0] settle_q;
+
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n)
+      settle_q <= '0;
+    else
+      settle_q <= {settle_q[3:0], 1'b1};
+  end
+
   // Fabric side status
   assign fabric_core_down = core_down_sync;
-  assign fabric_ready = !request_q && !acknowledge_sync && !core_down_sync;
+  assign fabric_ready = settle_q[4] && !request_q && !acknowledge_sync && !core_down_sync;
   assign fabric_done = request_q && acknowledge_sync && !core_down_sync;
   assign fabric_error = request_q && core_down_sync;
   assign fabric_read_data = held_read_data;
@@ -69,11 +84,9 @@ module pset_cdc_handshake (
     end
   end
 
-  // The acknowledge synchronizer resets to busy, so after a fabric reset no
-  // new access starts until the acknowledge has been seen low. The held
-  // registers are reloaded at least four fabric cycles after the reset
-  // asserts, and by then the core has dropped or finished any access it had
-  // taken (see abandoned below).
+  // The acknowledge synchronizer resets to busy. The held registers are
+  // reloaded only after the settling window, and by then the core has
+  // dropped or finished any access it had taken (see abandoned below).
   pset_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk  (clk_fabric),
     .rst_n(rst_fabric_n),

@@ -151,27 +151,88 @@ module pset_tb;
   real core_period = 12.475;
   real core_high;
   real core_low;
+  real core_first_rise;
+  real fabric_first_rise;
+  real last_core_rise = -1.0;
+  real last_fabric_rise = -1.0;
+
+  // The first rising edges can be moved with +core_rise_ns and +fabric_rise_ns. The runs that
+  // replay a case at given clock phases pick their own, and the phases then recur every 9980 ns
+  // (800 core and 499 fabric cycles).
+  function automatic string run_name();
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    return name;
+  endfunction
 
   initial begin
     clk_core = 0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.475;
     core_high = $floor(core_period * 500.0) / 1000.0;
     core_low = core_period - core_high;
+    case (run_name())
+      "short_fabric_reset": core_first_rise = 2.025;
+      "short_core_reset": core_first_rise = 4.0;
+      default: core_first_rise = core_low;
+    endcase
+    void'($value$plusargs("core_rise_ns=%f", core_first_rise));
+    #(core_first_rise);
     forever begin
-      #(core_low) clk_core = 1;
+      clk_core = 1;
       #(core_high) clk_core = 0;
+      #(core_low);
     end
   end
 
   initial begin
     clk_fabric = 0;
-    #(FABRIC_OFFSET);
+    case (run_name())
+      "short_fabric_reset": fabric_first_rise = 20.0;
+      "short_core_reset": fabric_first_rise = 19.0;
+      default: fabric_first_rise = FABRIC_OFFSET;
+    endcase
+    void'($value$plusargs("fabric_rise_ns=%f", fabric_first_rise));
+    #(fabric_first_rise);
     forever begin
       clk_fabric = 1;
       #(FABRIC_PERIOD / 2.0) clk_fabric = 0;
       #(FABRIC_PERIOD / 2.0);
     end
   end
+
+  always @(posedge clk_core) last_core_rise = $realtime;
+  always @(posedge clk_fabric) last_fabric_rise = $realtime;
+
+  // First time origin at least lead ns ahead with a core rising edge at origin + core_at and a
+  // fabric rising edge at origin + fabric_at, or -1 when the clocks never give that
+  function automatic real clock_origin(real core_at, real fabric_at, real lead);
+    longint core_step;
+    longint core_base;
+    longint fabric_step;
+    longint fabric_base;
+    longint earliest;
+    longint origin;
+    core_step = longint'(core_period * 1000.0);
+    fabric_step = longint'(FABRIC_PERIOD * 1000.0);
+    core_base = longint'(last_core_rise * 1000.0);
+    fabric_base = longint'(last_fabric_rise * 1000.0);
+    earliest = longint'(($realtime + lead) * 1000.0);
+    for (int k = 1; k < 4 * 499; k++) begin
+      origin = fabric_base + k * fabric_step - longint'(fabric_at * 1000.0);
+      if (origin >= earliest && (origin + longint'(core_at * 1000.0) - core_base) % core_step == 0)
+        return origin / 1000.0;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic wait_until(real moment, string what);
+    if (moment < $realtime) fail($sformatf("%s at %0.3f ns came too late to schedule", what, moment));
+    else #(moment - $realtime);
+  endtask
+
+  function automatic bit near(real a, real b);
+    return a - b < 0.0005 && b - a < 0.0005;
+  endfunction
 
   // Core domain reset as seen from the pins: the domain is in reset from the fall of
   // rst_core_n to the second rising edge after its rise
@@ -532,6 +593,12 @@ module pset_tb;
   int fabric_release_edge = -1;
   bit fabric_judged = 0;
 
+  // Fabric reset pulses placed by a test at any time. The engine releases a pulse that ends at
+  // its drive point itself, so that the next transfer goes out in the same cycle.
+  bit fabric_pulses = 0;
+  bit pulse_seen = 0;
+  real pulse_release = -1.0;
+
   assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
 
   function automatic void begin_transfer(ahb_transfer t);
@@ -572,6 +639,31 @@ module pset_tb;
     end
   endfunction
 
+  // A fabric reset ends the transfer in its data phase and puts the one in
+  // its address phase back at the head of the queue
+  function automatic void drop_transfers();
+    if (data_phase != null) begin
+      end_transfer(data_phase, RESP_RESET, '0);
+      aborted.push_back(data_phase);
+      data_phase = null;
+    end
+    if (address_phase != null) begin
+      bus_queue.push_front(address_phase);
+      address_phase = null;
+    end
+  endfunction
+
+  function automatic void close_aborted();
+    string note;
+    foreach (aborted[i]) begin
+      if (aborted[i].write_id >= 0) begin
+        note = model.close_write(aborted[i].write_id, END_FABRIC_RESET, core_edges);
+        if (note != "") fail(note);
+      end
+    end
+    aborted.delete();
+  endfunction
+
   task automatic drive_bus_idle();
     ahb_hsel = chance(50);
     ahb_haddr = 16'(random_word());
@@ -609,15 +701,7 @@ module pset_tb;
       next_ours = data_ours;
       if (sampled_reset) begin
         fabric_judged = 1;
-        if (data_phase != null) begin
-          end_transfer(data_phase, RESP_RESET, '0);
-          aborted.push_back(data_phase);
-          data_phase = null;
-        end
-        if (address_phase != null) begin
-          bus_queue.push_front(address_phase);
-          address_phase = null;
-        end
+        drop_transfers();
         next_ours = 1;
       end else if (sampled_hready) begin
         if (data_phase != null)
@@ -652,18 +736,23 @@ module pset_tb;
         ahb_hwdata = random_word();
         continue;
       end
-      if (!rst_fabric_n) begin
+      if (fabric_pulses) begin
+        if (!rst_fabric_n && $realtime >= pulse_release) rst_fabric_n = 1;
+        if (!rst_fabric_n) begin
+          drive_bus_idle();
+          ahb_hwdata = random_word();
+          continue;
+        end
+        if (pulse_seen) begin
+          pulse_seen = 0;
+          fabric_release_edge = fabric_edges;
+          close_aborted();
+        end
+      end else if (!rst_fabric_n) begin
         // Released in step with clk_fabric; the next transfer goes out in this same cycle
         rst_fabric_n = 1;
         fabric_release_edge = fabric_edges;
-        foreach (aborted[i]) begin
-          if (aborted[i].write_id >= 0) begin
-            string note;
-            note = model.close_write(aborted[i].write_id, END_FABRIC_RESET, core_edges);
-            if (note != "") fail(note);
-          end
-        end
-        aborted.delete();
+        close_aborted();
       end
 
       if (address_phase == null && bus_queue.size() > 0) address_phase = bus_queue.pop_front();
@@ -761,6 +850,18 @@ module pset_tb;
           monitor_start = $realtime + FABRIC_PERIOD / 2.0;
         end
       end
+    end
+  end
+
+  // A test's pulse can fall between clock edges. The master then ends its transfers at once and
+  // drives IDLE, as it must while HRESETn is low.
+  always @(negedge rst_fabric_n) begin
+    if (fabric_pulses) begin
+      pulse_seen = 1;
+      ahb_htrans = 2'b00;
+      drop_transfers();
+      monitor_active = 0;
+      previous_error_cycle = 0;
     end
   end
 
@@ -1798,6 +1899,567 @@ module pset_tb;
     stop_traffic();
   endtask
 
+  // Short fabric reset against a register write whose request the core has sampled. PENALTY
+  // values stay below 80h and WEIGHTS values above, and every step ends with a read of a MASK
+  // word, so that read data held from an earlier access never equals the right answer.
+
+  localparam int FOLLOW_READ_WEIGHTS = 0;
+  localparam int FOLLOW_READ_PENALTY = 1;
+  localparam int FOLLOW_WRITE_PENALTY = 2;
+  localparam int FOLLOW_WRITE_WEIGHTS = 3;
+
+  logic [7:0] penalty_now;
+  logic [7:0] weights_now;
+  int fabric_steps = 0;
+  int writes_kept = 0;
+
+  function automatic string follower_name(int follower);
+    case (follower)
+      FOLLOW_READ_WEIGHTS: return "read of WEIGHTS";
+      FOLLOW_READ_PENALTY: return "read of PENALTY";
+      FOLLOW_WRITE_PENALTY: return "write of PENALTY";
+      default: return "write of WEIGHTS";
+    endcase
+  endfunction
+
+  // The write's request rises at request_at (the next free edge when negative), the reset falls
+  // offset ns later and is released 1 ns after the edges-th fabric edge that it covers (0.5 ns
+  // after its fall when edges is 0)
+  task automatic fabric_reset_step(real request_at, real offset, int edges, int follower);
+    ahb_transfer cut;
+    ahb_transfer next;
+    logic [7:0] old_penalty;
+    logic [7:0] new_penalty;
+    logic [7:0] next_value;
+    logic [31:0] value;
+    logic [31:0] first_value;
+    real request_edge;
+    real fall;
+    real release_at;
+    string where;
+
+    wait_bus_idle();
+    if (request_at >= 0.0) wait_until(request_at - 2.0 * FABRIC_PERIOD - 0.5, "write of the case");
+    else fabric_idle(2);
+    @(posedge clk_fabric);
+    request_edge = $realtime + 2.0 * FABRIC_PERIOD;
+    fall = request_edge + offset;
+    if (edges == 0) release_at = fall + 0.5;
+    else release_at = request_edge + FABRIC_PERIOD * ($floor(offset / FABRIC_PERIOD) + edges) + DRIVE_DELAY;
+    where = $sformatf("reset %0.3f to %0.3f ns after the request edge", offset, release_at - request_edge);
+
+    old_penalty = penalty_now;
+    new_penalty = 8'((old_penalty + 8'h25 + 8'(below(8))) & 8'h7F);
+    if (new_penalty == old_penalty) new_penalty ^= 8'h01;
+    cut = queue_write(ADDR_PENALTY, {24'(random_word()), new_penalty});
+
+    pulse_release = release_at;
+    wait_until(fall, "fabric reset fall");
+    rst_fabric_n = 0;
+    fabric_steps++;
+    case (follower)
+      FOLLOW_READ_WEIGHTS: next = queue_read(ADDR_WEIGHTS);
+      FOLLOW_READ_PENALTY: next = queue_read(ADDR_PENALTY);
+      FOLLOW_WRITE_PENALTY: begin
+        next_value = 8'((new_penalty + 8'h31) & 8'h7F);
+        if (next_value == old_penalty) next_value ^= 8'h02;
+        next = queue_write(ADDR_PENALTY, {24'(random_word()), next_value});
+      end
+      default: begin
+        next_value = 8'(weights_now + 8'h0B) | 8'h80;
+        next = queue_write(ADDR_WEIGHTS, {24'(random_word()), next_value});
+      end
+    endcase
+    wait_until(release_at, "fabric reset release");
+    rst_fabric_n = 1;
+    wait_done(next);
+
+    if (request_at >= 0.0) begin
+      if (!near(cut.accept_time, request_edge - FABRIC_PERIOD) || !near(next.accept_time, request_edge + 2.0 * FABRIC_PERIOD))
+        fail($sformatf("case timing not met: write taken at %0.3f ns and %s at %0.3f ns, request edge %0.3f ns",
+                       cut.accept_time, follower_name(follower), next.accept_time, request_edge));
+    end
+    if (cut.response != RESP_RESET)
+      fail($sformatf("write of PENALTY ended with response %0d before the fabric reset (%s)", cut.response, where));
+
+    // The transfer after the reset
+    if (next.response != RESP_OKAY) begin
+      fail($sformatf("%s after a fabric reset (%s) ended with response %0d", follower_name(follower), where, next.response));
+    end else begin
+      case (follower)
+        FOLLOW_READ_WEIGHTS:
+          if (next.read_data != 32'(weights_now))
+            fail($sformatf("read of WEIGHTS after a fabric reset (%s) returned %08h, expected %08h (PENALTY was %02h, written %02h)",
+                           where, next.read_data, weights_now, old_penalty, new_penalty));
+        FOLLOW_READ_PENALTY:
+          if (next.read_data != 32'(old_penalty) && next.read_data != 32'(new_penalty))
+            fail($sformatf("read of PENALTY after a fabric reset (%s) returned %08h, neither the old %02h nor the cut write's %02h",
+                           where, next.read_data, old_penalty, new_penalty));
+        default: ;
+      endcase
+    end
+    first_value = next.read_data;
+
+    // Later reads: the cut write took effect once at most, and before the next transfer's access
+    fabric_idle(3);
+    read_word(ADDR_PENALTY, value);
+    case (follower)
+      FOLLOW_WRITE_PENALTY:
+        if (value != 32'(next_value))
+          fail($sformatf("PENALTY reads %08h after a fabric reset (%s) and a new write of %02h (cut write %02h)",
+                         value, where, next_value, new_penalty));
+      FOLLOW_READ_PENALTY:
+        if (next.response == RESP_OKAY && value != first_value)
+          fail($sformatf("PENALTY reads %08h after a fabric reset (%s), but the first read after the reset returned %08h",
+                         value, where, first_value));
+      default:
+        if (value != 32'(old_penalty) && value != 32'(new_penalty))
+          fail($sformatf("PENALTY reads %08h after a fabric reset (%s), neither the old %02h nor the cut write's %02h",
+                         value, where, old_penalty, new_penalty));
+    endcase
+    if (value == 32'(new_penalty)) writes_kept++;
+    if (request_at >= 0.0)
+      $display("short_fabric_reset: case %s returned %08h, PENALTY %02h before and %02h after the cut write of %02h",
+               follower_name(follower), first_value, old_penalty, value[7:0], new_penalty);
+    penalty_now = value[7:0];
+    if (follower == FOLLOW_WRITE_WEIGHTS) begin
+      read_word(ADDR_WEIGHTS, value);
+      if (value != 32'(next_value))
+        fail($sformatf("WEIGHTS reads %08h after a fabric reset (%s) and a new write of %02h", value, where, next_value));
+      weights_now = value[7:0];
+    end
+    read_word(ADDR_MASK + 16'(4 * below(16)), value);
+  endtask
+
+  task automatic test_short_fabric_reset();
+    int entries [$];
+    int sweep_edges [4] = '{1, 0, 2, 4};
+    real origin;
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int i = 0; i < 16; i++) write_word(ADDR_MASK + 16'(4 * i), 32'h5A00_0100 | 32'(random_word() & 32'h00FF_F000));
+    penalty_now = 8'h2C;
+    weights_now = 8'h9A;
+    write_word(ADDR_PENALTY, penalty_now);
+    write_word(ADDR_WEIGHTS, weights_now);
+    read_word(ADDR_MASK + 16'h0C, value);
+    fabric_pulses = 1;
+
+    // The case: fabric edges at 0, 20 and 40 ns, the core samples the request at 14.5 ns, reset
+    // from 15 to 21 ns and a read at 40 ns, of another register and then of PENALTY itself.
+    // In the last two rounds a crossing starts at the 14.5 ns edge, so the core performs the
+    // write one edge later, at 39.45 ns, just before the fabric edge at 40 ns.
+    calo_percent = 0;
+    correlate = 0;
+    for (int round = 0; round < 4; round++) begin
+      origin = clock_origin(14.5, 0.0, 2000.0);
+      if (origin < 0.0) begin
+        fail("the clock phases never put a core edge 14.5 ns after a fabric edge");
+        break;
+      end
+      if (round >= 2) begin
+        wait_until(origin + 14.5 - 81.0 * core_period + 0.5, "crossings of the case");
+        traffic_on = 1;
+      end
+      fork
+        begin
+          automatic real sample = origin + 14.5;
+          automatic bit crossings = (round >= 2);
+          wait_until(sample - 0.1, "crossing start of the case");
+          if (crossings && bx_start !== 1'b1) fail($sformatf("no crossing starts at the core edge at %0.3f ns", sample));
+          wait_until(sample + 0.1, "core edge of the case");
+          if (!near(last_core_rise, sample)) fail($sformatf("no core edge at %0.3f ns, the last one was at %0.3f ns", sample, last_core_rise));
+        end
+      join_none
+      fabric_reset_step(origin, 15.0, 1, (round % 2) ? FOLLOW_READ_PENALTY : FOLLOW_READ_WEIGHTS);
+      traffic_on = 0;
+    end
+
+    // Sweep over two fabric cycles after the request, with releases 1 ns after the first, second
+    // or fourth edge that the reset covers, and pulses that cover no edge. Crossings run without
+    // calorimeter clusters meanwhile, so a register write also waits for its crossing edge.
+    traffic_on = 1;
+    foreach (sweep_edges[e]) begin
+      for (int step = 0; step < 80; step++) begin
+        real offset;
+        offset = 0.25 + 0.5 * step;
+        if (sweep_edges[e] == 0 && offset - FABRIC_PERIOD * $floor(offset / FABRIC_PERIOD) > 8.5) continue;
+        fabric_reset_step(-1.0, offset, sweep_edges[e], (step % 2) ? FOLLOW_READ_PENALTY : FOLLOW_READ_WEIGHTS);
+        fabric_reset_step(-1.0, offset, sweep_edges[e], (step % 2) ? FOLLOW_WRITE_WEIGHTS : FOLLOW_WRITE_PENALTY);
+      end
+    end
+    fabric_pulses = 0;
+    stop_traffic();
+    $display("short_fabric_reset: %0d reset steps, %0d cut writes taken", fabric_steps, writes_kept);
+
+    // A cut write that a later write covers stays open in the model for good, and every open
+    // write multiplies the timings that a candidate check tries. A core reset closes them all
+    // before the candidates are checked.
+    core_reset_pulse(2.0, 30.0);
+    wait_core_ready();
+    fabric_idle(12);
+    configure(2'b11, 4, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    traffic_on = 1;
+    run_crossings(30);
+    stop_traffic();
+  endtask
+
+  // Missing strip maps 256 crossings after crossings with clusters in the same delay-line entry.
+  // Entry 40 of both lanes has full windows and expects the old clusters, so a list left over
+  // from 256 crossings before would give a found candidate with score 0.
+
+  localparam int MAP_ENTRY = 40;
+  localparam logic [3:0] TAG_HIGH = 4'hF;
+
+  logic [31:0] tagged_word [2][16];
+  int tagged_count [2][16];
+
+  // Candidates of the directed clusters, found by their energy F0h to FFh
+  always @(negedge clk_core) begin
+    if (core_judged && !core_in_reset) begin
+      if (cand0_valid && cand0_word[30:27] == TAG_HIGH) begin
+        tagged_word[0][cand0_word[26:23]] = cand0_word;
+        tagged_count[0][cand0_word[26:23]]++;
+      end
+      if (cand1_valid && cand1_word[30:27] == TAG_HIGH) begin
+        tagged_word[1][cand1_word[26:23]] = cand1_word;
+        tagged_count[1][cand1_word[26:23]]++;
+      end
+    end
+  end
+
+  function automatic void tag_clusters(crossing_plan p, int tag);
+    for (int i = 0; i < 4; i++) begin
+      p.calo_valid[i] = 1;
+      p.calo_position[i] = 9'(MAP_ENTRY);
+      p.calo_energy[i] = {TAG_HIGH, 4'(tag + i % 2)};
+    end
+  endfunction
+
+  // Crossing n + part carries clusters in both planes. Crossing n + 256 + part misses both
+  // maps (part 0), the Y map (part 1) or the X map (part 2).
+  task automatic missing_map_pass(int latency);
+    crossing_plan plans [$];
+    crossing_plan p;
+    logic [255:0] old_x;
+    logic [255:0] old_y;
+    int base;
+    int first;
+    int last;
+    string missing;
+
+    traffic_on = 0;
+    repeat (8) @(posedge clk_core);
+    write_word(ADDR_LATENCY, latency);
+    pairing_latency = latency;
+    base = model.crossing_count;
+    first = base + 8;
+    last = first + 256 + 2 + latency + 3;
+
+    old_x = with_run(with_run('0, 0, 40, 1), 1, 10, 2);
+    old_y = with_run(with_run('0, 0, 70, 1), 1, 100, 1);
+    for (int c = base + 1; c <= last; c++) begin
+      p = random_plan();
+      for (int i = 0; i < 4; i++) if (p.calo_energy[i][7:4] == TAG_HIGH) p.calo_energy[i] ^= 8'h80;
+      if (c >= first && c <= first + 2) begin
+        p.x_hits = old_x;
+        p.y_hits = old_y;
+      end
+      if (c >= first + latency && c <= first + 2 + latency) tag_clusters(p, 2 * (c - first - latency));
+      if (c == first + 256) begin
+        p.x_valid = 0;
+        p.y_valid = 0;
+      end
+      if (c == first + 257) begin
+        p.x_hits = with_run('0, 0, 45, 1);
+        p.y_valid = 0;
+      end
+      if (c == first + 258) begin
+        p.x_valid = 0;
+        p.y_hits = with_run('0, 0, 72, 1);
+      end
+      if (c >= first + 256 + latency && c <= first + 258 + latency) tag_clusters(p, 8 + 2 * (c - first - 256 - latency));
+      plans.push_back(p);
+    end
+
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+    foreach (plans[i]) directed.push_back(plans[i]);
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (24) @(posedge clk_core);
+
+    if (model.crossings[first].x_hits != old_x || model.crossings[first + 256].start_edge <= model.crossings[first].start_edge)
+      fail($sformatf("bench lost count of the crossings: crossing %0d is not the one with the old clusters", first));
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int part = 0; part < 3; part++) begin
+        for (int cycle = 0; cycle < 2; cycle++) begin
+          int tag;
+          // Old clusters paired as the stimulus intends
+          tag = 2 * part + cycle;
+          if (tagged_count[lane][tag] != 1)
+            fail($sformatf("lane %0d gave %0d candidates for the cluster of crossing %0d, expected 1", lane, tagged_count[lane][tag],
+                           first + part + latency));
+          else if (!tagged_word[lane][tag][31])
+            fail($sformatf("lane %0d found no pair for crossing %0d, whose clusters the stimulus relies on: %s", lane,
+                           first + part, describe_word(tagged_word[lane][tag])));
+          // The same entry 256 crossings later, with maps missing
+          tag = 8 + 2 * part + cycle;
+          missing = (part == 0) ? "both maps" : (part == 1) ? "the Y map" : "the X map";
+          if (tagged_count[lane][tag] != 1)
+            fail($sformatf("lane %0d gave %0d candidates for the cluster of crossing %0d, expected 1", lane, tagged_count[lane][tag],
+                           first + 256 + part + latency));
+          else if (tagged_word[lane][tag][31:23] != {1'b0, TAG_HIGH, 4'(tag)} || tagged_word[lane][tag][22:0] != {9'd0, 9'd0, 5'd31})
+            fail($sformatf("lane %0d paired crossing %0d, which had %s missing, with clusters (L %0d): %s", lane,
+                           first + 256 + part, missing, latency, describe_word(tagged_word[lane][tag])));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_missing_map();
+    int entries [$];
+    for (int i = 0; i < 16; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int lane = 0; lane < 2; lane++) write_entry(lane, MAP_ENTRY, 32'hFF00_FF00, {5'd0, 11'd560, 5'd0, 11'd320});
+    configure(2'b11, 5, 8'h11, 8'd4);
+    calo_percent = 100;
+    correlate = 0;
+    missing_map_pass(5);
+    missing_map_pass(3);
+    missing_map_pass(131);
+  endtask
+
+  // Core resets of several kinds under traffic. Afterwards the lanes stay silent for clusters
+  // at any table entry until CONTROL is written, even while other registers are written, and
+  // the tables are reloaded with new contents before the lanes are enabled.
+  task automatic test_core_reset_tables();
+    int entries [$];
+    int everywhere [$];
+    int counted [2];
+    int tries;
+    logic [1:0] control;
+    logic [31:0] value;
+    ahb_transfer t;
+    ahb_transfer u;
+    for (int i = 0; i < 24; i++) entries.push_back(i);
+    for (int i = 0; i < 512; i++) everywhere.push_back(i);
+    load_tables(entries, 30);
+    configure(2'b11, 4, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    traffic_on = 1;
+    run_crossings(20);
+
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        // Long reset under traffic
+        0: core_reset_pulse(3.3, 350.0);
+        // Pulse shorter than a core cycle
+        1: core_reset_pulse(1.1, 2.7);
+        // Pulse while a CONTROL write waits on the core; the write is undone whatever its response
+        2: begin
+          t = queue_write(ADDR_CONTROL, 32'h3);
+          while (!t.accepted) @(negedge clk_fabric);
+          fabric_idle(2);
+          core_reset_pulse(0.7, 6.1);
+          wait_done(t);
+        end
+        // Reset with traffic paused and the bus idle
+        default: begin
+          stop_traffic();
+          core_reset_pulse(8.2, 40.0);
+          traffic_on = 1;
+        end
+      endcase
+      wait_core_ready();
+
+      tries = 0;
+      do begin
+        u = queue_read(ADDR_CONTROL);
+        wait_done(u);
+        tries++;
+      end while (u.response == RESP_ERROR && tries < 20);
+      if (u.response != RESP_OKAY) fail("no OKAY read of CONTROL after a core reset");
+      else if (u.read_data[1:0] != 2'b00) fail($sformatf("CONTROL reads %08h after a core reset, expected the lanes disabled", u.read_data));
+
+      // Clusters at every entry, old lists and new settings, with the lanes still disabled
+      correlate = 0;
+      lane_positions[0] = everywhere;
+      lane_positions[1] = everywhere;
+      counted = candidate_count;
+      run_crossings(20);
+      write_word(ADDR_LATENCY, 3 + below(5));
+      write_word(ADDR_WEIGHTS, 8'(random_word()));
+      write_word(ADDR_PENALTY, 8'(random_word()));
+      write_word(ADDR_MASK + 16'(4 * below(16)), 32'(1) << below(32));
+      write_word(ADDR_STATUS, 32'h3);
+      run_crossings(20);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (candidate_count[lane] != counted[lane])
+          fail($sformatf("lane %0d gave %0d candidates after core reset %0d, before CONTROL was written", lane,
+                         candidate_count[lane] - counted[lane], round));
+      end
+
+      // New table contents, then the lanes
+      load_tables(entries, 30);
+      read_word(ADDR_LATENCY, value);
+      pairing_latency = int'(value[7:0]);
+      run_crossings(pairing_latency + 3);
+      correlate = 1;
+      control = (round == 1) ? 2'b01 : (round == 2) ? 2'b10 : 2'b11;
+      counted = candidate_count;
+      write_word(ADDR_CONTROL, {30'(random_word()), control});
+      run_crossings(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (control[lane] && candidate_count[lane] == counted[lane])
+          fail($sformatf("lane %0d gave no candidate after its tables were reloaded and it was enabled", lane));
+        if (!control[lane] && candidate_count[lane] != counted[lane])
+          fail($sformatf("lane %0d gave candidates while CONTROL left it disabled", lane));
+      end
+      if (round == 1) write_word(ADDR_CONTROL, 32'h3);
+    end
+    stop_traffic();
+  endtask
+
+  // Short core reset against a register write. The rule for the register afterwards depends on
+  // how the transfer ended and on whether the reset fell before the address phase, since a core
+  // reset undoes a register write that the core finished before it.
+
+  int core_steps = 0;
+  int core_steps_okay = 0;
+
+  function automatic logic [31:0] reset_value_of(logic [15:0] address);
+    return setting_value(reset_settings(), address);
+  endfunction
+
+  function automatic logic [31:0] written_value_of(logic [15:0] address, logic [31:0] data);
+    return setting_value(apply_write(reset_settings(), address, data), address);
+  endfunction
+
+  // The write's address phase is sampled at address_at (the next free edge when negative), and
+  // rst_core_n falls offset ns from there for width ns
+  task automatic core_reset_step(real address_at, real offset, real width, logic [15:0] target, logic [31:0] data);
+    ahb_transfer t;
+    ahb_transfer u;
+    logic [31:0] expected;
+    logic [31:0] value;
+    real address_edge;
+    real fall;
+    int lead;
+    int tries;
+    string where;
+
+    wait_bus_idle();
+    lead = (offset < -FABRIC_PERIOD) ? int'($ceil((-offset - FABRIC_PERIOD) / FABRIC_PERIOD)) : 0;
+    if (address_at >= 0.0) wait_until(address_at - (2 + lead) * FABRIC_PERIOD - 0.5, "write of the case");
+    else fabric_idle(2);
+    @(posedge clk_fabric);
+    address_edge = $realtime + (2 + lead) * FABRIC_PERIOD;
+    fall = address_edge + offset;
+    where = $sformatf("rst_core_n low from %0.3f to %0.3f ns after the address phase", offset, offset + width);
+    fork
+      begin
+        automatic real low_at = fall;
+        automatic real high_at = fall + width;
+        wait_until(low_at, "core reset fall");
+        rst_core_n = 0;
+        wait_until(high_at, "core reset release");
+        rst_core_n = 1;
+      end
+    join_none
+    repeat (1 + lead) @(posedge clk_fabric);
+    t = queue_write(target, data);
+    wait_done(t);
+    while (!rst_core_n || $realtime < fall + width) @(negedge clk_fabric);
+    wait_core_ready();
+    core_steps++;
+
+    if (address_at >= 0.0 && !near(t.accept_time, address_edge))
+      fail($sformatf("case timing not met: address phase sampled at %0.3f ns, expected %0.3f ns", t.accept_time, address_edge));
+    if (t.response == RESP_OKAY) core_steps_okay++;
+    if (address_at >= 0.0) $display("short_core_reset: the case's write ended with %s", t.response == RESP_OKAY ? "OKAY" : "ERROR");
+    if (t.response == RESP_OKAY && fall < address_edge) expected = written_value_of(target, data);
+    else expected = reset_value_of(target);
+
+    // Read back once the fabric has seen the core leave reset, and again a little later
+    for (int pass = 0; pass < 2; pass++) begin
+      tries = 0;
+      do begin
+        u = queue_read(target);
+        wait_done(u);
+        tries++;
+      end while (u.response == RESP_ERROR && tries < 20);
+      value = u.read_data;
+      if (u.response != RESP_OKAY)
+        fail($sformatf("no OKAY read of %04h after a core reset (%s)", target, where));
+      else if (value != expected)
+        fail($sformatf("write of %08h to %04h ended with %s and %s, but the register reads %08h, expected %08h",
+                       data, target, t.response == RESP_OKAY ? "OKAY" : "ERROR", where, value, expected));
+      fabric_idle(6);
+    end
+  endtask
+
+  task automatic test_short_core_reset();
+    int entries [$];
+    real widths [5] = '{1.0, 2.0, 4.5, 12.5, 30.0};
+    logic [15:0] targets [5] = '{ADDR_CONTROL, ADDR_WEIGHTS, ADDR_PENALTY, ADDR_LATENCY, ADDR_MASK + 16'h14};
+    logic [31:0] data [5] = '{32'h0000_0003, 32'h0000_00C5, 32'h0000_006E, 32'h0000_00B7, 32'h8421_F00D};
+    real origin;
+    int pick;
+
+    // The case: rst_core_n low from 0 to 2 ns, core edges at 4 ns and every 12.475 ns, fabric
+    // edges at 19 ns and every 20 ns, the write's address phase at 19 ns
+    write_word(ADDR_CONTROL, 32'h2);
+    origin = clock_origin(4.0, 19.0, 200.0);
+    if (origin < 0.0) begin
+      fail("the clock phases never put a fabric edge 15 ns after a core edge");
+    end else begin
+      fork
+        begin
+          automatic real edge_at = origin + 4.0;
+          wait_until(edge_at + 0.1, "core edge of the case");
+          if (!near(last_core_rise, edge_at)) fail($sformatf("no core edge at %0.3f ns, the last one was at %0.3f ns", edge_at, last_core_rise));
+        end
+      join_none
+      core_reset_step(origin + 19.0, -19.0, 2.0, ADDR_CONTROL, 32'hFFFF_FFF1);
+    end
+
+    // Sweep the reset over two fabric cycles around the address phase in 0.5 ns steps, then in
+    // coarser steps back to where the fabric has seen the core running again before the
+    // address phase, and on over the access itself. The odd picosecond keeps every edge of the
+    // pulse off the clock edges.
+    pick = 0;
+    foreach (widths[w]) begin
+      for (int step = 0; step < 80; step++) begin
+        core_reset_step(-1.0, -30.0 + 0.5 * step + 0.013, widths[w], targets[pick], data[pick] ^ 32'(step & 1));
+        pick = (pick + 1) % 5;
+      end
+      for (int step = 0; step < 26; step++) begin
+        core_reset_step(-1.0, -157.5 + 5.0 * step + 0.013, widths[w], targets[pick], data[pick]);
+        pick = (pick + 1) % 5;
+      end
+      for (int step = 0; step < 24; step++) begin
+        core_reset_step(-1.0, 10.0 + 3.5 * step + 0.013, widths[w], targets[pick], data[pick]);
+        pick = (pick + 1) % 5;
+      end
+    end
+
+    // Traffic afterwards, with candidates checked against the model
+    for (int i = 0; i < 16; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    configure(2'b11, 5, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    traffic_on = 1;
+    run_crossings(30);
+    stop_traffic();
+    $display("short_core_reset: %0d reset steps, %0d writes ended with OKAY", core_steps, core_steps_okay);
+  endtask
+
   // Watchdog and test selection
 
   initial begin
@@ -1824,6 +2486,10 @@ module pset_tb;
       "bypass": test_bypass();
       "latency": test_latency();
       "ahb": test_ahb();
+      "short_fabric_reset": test_short_fabric_reset();
+      "missing_map": test_missing_map();
+      "core_reset_tables": test_core_reset_tables();
+      "short_core_reset": test_short_core_reset();
       default: fail({"unknown test ", test_name});
     endcase
     wait_bus_idle();
