@@ -38,7 +38,7 @@ OPENROAD := PSET_MACROS=$(abspath $(MACROS)) NUM_CORES=$(NUM_CORES) \
 # build/ may be a link to a folder that does not exist yet.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: all synth floorplan gplace scan place cts route gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture clean FORCE
+.PHONY: all synth floorplan gplace scan place cts route gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture congestion-picture clean FORCE
 all: place
 
 # Continuous integration: sign-off's function checks on the RTL, the flow
@@ -148,8 +148,14 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 		$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Routing, fill and the final database
+# PSET_ROUTE_OVERFLOW=allow lets detailed routing start from a global route
+# with overflow, capped at PSET_ROUTE_ITERATIONS, for a dirty first pass.
+PSET_ROUTE_OVERFLOW ?= stop
+PSET_ROUTE_ITERATIONS ?= 64
+export PSET_ROUTE_OVERFLOW PSET_ROUTE_ITERATIONS
+
 $(OUT)/route.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$(OUT)/cts.odb $(COMMON_TCL) flow/scripts/route.tcl $(CONSTRAINTS) $(SRAM_VIEWS))
+	$(call stamp,$(OUT)/cts.odb $(COMMON_TCL) flow/scripts/route.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ROUTE_OVERFLOW) $(PSET_ROUTE_ITERATIONS))
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/route.stamp
 	@mkdir -p $(FINAL)
@@ -275,6 +281,16 @@ check-trunk-broken:
 	PSET_IN=$(CLOCK_DB) PSET_OUT=$(CHECKS_OUT)/low_trunk.odb PSET_BREAK=trunk $(CHECK_OPENROAD) checks/break_clock.tcl
 	$(call expect_failure,PSET_IN=$(CHECKS_OUT)/low_trunk.odb $(CHECK_OPENROAD) checks/clock_trunk.tcl,\
 		$(CHECKS_OUT)/trunk_broken.log,trunk/layers trunk/rule)
+
+# Congestion picture of the global route: cells by unit, SRAMs and the
+# overflowing gcells
+CONGESTION_DB ?= $(FINAL)/5_1_grt.odb
+CONGESTION_REPORT ?= $(OUT)/reports/congestion.rpt
+
+congestion-picture:
+	PSET_IN=$(CONGESTION_DB) PSET_OUT=$(OUT)/congestion.txt $(OPENROAD_EXE) -no_splash -exit flow/scripts/congestion_dump.tcl
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py --dump $(OUT)/congestion.txt \
+		--report $(CONGESTION_REPORT) --out $(OUT)/congestion.png
 
 # Layout picture of the placed design
 PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \

@@ -81,7 +81,9 @@ This ran on the first tree of the pass, before the changes above.
 .. image:: r03_congestion.png
 
 The picture shows the overflowing gcells (red) over the L (blue) and the
-SRAMs (grey). Of the 34,000 overflowing tracks that the router listed,
+SRAMs (grey). The script that drew it was not kept, so it cannot be drawn
+again from this commit. From r04 on, ``make congestion-picture`` draws such
+pictures. Of the 34,000 overflowing tracks that the router listed,
 9,500 lie inside the notch, 18,300 over SRAMs, whose obstructions cover
 met1 to met4, 3,300 within 30 um of an SRAM and only 3,000 in the open core.
 The router cannot carry the traffic between the west column and the

@@ -359,9 +359,11 @@ dict for {net_name count} $crowded {
 }
 puts "[dict size $crowded] crowded clock nets, $clones buffer copies added"
 
-# Legalize the new buffers before timing is read from their places
+# Legalize the new buffers before timing is read from their places. The
+# copies land in crowded parts of the lanes, and the default search of 100
+# rows left a few registers without a site.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 
 # Port budgets follow the tree once it is built
 set ::clock_tree_built 1
@@ -396,7 +398,19 @@ set_case_analysis 0 $test_ports
 
 # Legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 200}
+
+# The hold buffers crowd the lanes, and legalization moved some cells far
+# from their nets, which left minimum-size gates driving 0.15 pF at over
+# 4 ns of slew. Repair runs again on the legal placement, and its own
+# buffers are legalized in turn.
+estimate_parasitics -placement
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $test_ports
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 global_connect

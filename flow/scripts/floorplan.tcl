@@ -86,6 +86,17 @@ initialize_floorplan -site unithd \
                 $core_notch_x $core_y1 $core_x0 $core_y1]
 source [file join $platform_dir make_tracks.tcl]
 
+# met4 tracks
+# The platform's met4 pitch of 0.92 um leaves vertical routing short in the
+# columns beside the tables, while met4's width, spacing and via rules allow
+# 0.69 um (three met2 pitches over two).
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "met4"} {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+make_tracks met4 -x_offset 0.46 -x_pitch 0.69 -y_offset 0.46 -y_pitch 0.69
+
 set core_l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $core_notch_x) * ($core_y1 - $core_notch_y)}]
 set left_area [expr {$core_l_area - $halo_area}]
 puts [format "die %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f), L area %.0f um2" \
@@ -212,8 +223,10 @@ foreach lane {0 1} tables [list $lane0_tables $lane1_tables] {
   pin_row $names west [expr {($lower_top + $upper_bottom - $span) / 2}] $pin_pitch_y
 }
 
-# South edge: candidates under the lanes, AHB at the channel, clocks and
-# resets at the centre, test ports spread over the rest.
+# South edge: candidates under the lanes, clocks and resets at the centre,
+# AHB east of them under the delay SRAMs, test ports spread over the rest.
+# Packed beside the lane 1 column, the AHB pins' port buffers and the slave
+# filled its foot to nearly every site (r04), so they go to the arm's band.
 foreach lane {1 0} {
   set names [concat cand${lane}_valid [bus_bits cand${lane}_word*]]
   set step [expr {($column_right - $core_x0 - 40) / 2 / [llength $names]}]
@@ -227,15 +240,10 @@ pin_row {rst_core_n clk_core clk_fabric rst_fabric_n} south [expr {$centre - $pi
 set ahb_names [concat ahb_hsel ahb_hready ahb_hwrite [bus_bits ahb_htrans*] [bus_bits ahb_hsize*] \
   [bus_bits ahb_hburst*] [bus_bits ahb_hprot*] [bus_bits ahb_haddr*] [bus_bits ahb_hwdata*] \
   ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata*]]
-set ahb_pitch [expr {$pin_pitch_x * 2 / 3}]
-set ahb_start [expr {$centre - 20 - [llength $ahb_names] * $ahb_pitch}]
-if {$ahb_start < $cand_end} {
-  error "AHB pins overlap the candidate pins on the south edge"
-}
-pin_row $ahb_names south $ahb_start $ahb_pitch
+set ahb_end [pin_row $ahb_names south [expr {$centre + 30}] $pin_pitch_x]
 
 set test_names [concat scan_enable test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
-set test_start [expr {$centre + 30}]
+set test_start [expr {$ahb_end + 30}]
 set test_step [expr {($core_x1 - 20 - $test_start) / [llength $test_names]}]
 pin_row $test_names south $test_start $test_step
 

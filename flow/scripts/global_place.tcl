@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 puts "global placement took [expr {[clock seconds] - $start}] s"
 
 # Buffers added during placement join the grid

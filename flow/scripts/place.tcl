@@ -35,7 +35,9 @@ repair_timing -setup -skip_last_gasp
 
 # Legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# At the 45% outline the lane columns are full, and the default search of
+# 100 rows left registers without a site.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 global_connect

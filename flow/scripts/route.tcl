@@ -14,13 +14,14 @@ file mkdir $reports
 set start [clock seconds]
 
 # Global route
-# Light adjustments, since the channels between the SRAMs run short of
-# tracks. The notch gets no capacity at all, because its obstructions still
-# left the global router a few tracks there.
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
+# Vertical tracks run short in the columns beside the tables, so only met1
+# and met2, which also carry the pin access, keep an adjustment. The notch
+# gets no capacity at all, because its obstructions still left the global
+# router a few tracks there.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 set die [$block getDieArea]
 set notch_x [$die xMax]
@@ -42,7 +43,7 @@ foreach layer {met1 met2 met3 met4 met5} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set congestion_report [file join $reports congestion.rpt]
 file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $congestion_report -verbose
 puts "global route took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
@@ -52,9 +53,17 @@ report_worst_slack -min -digits 3
 write_db [file join [file dirname $::env(PSET_OUT)] 5_1_grt.odb]
 
 # Detailed routing starts only from a global route without overflow. The
-# router leaves the congestion report only when some remains.
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "global route left overflow, see $congestion_report"
+# router leaves the congestion report only when some remains. A run that is
+# allowed to go on with overflow (PSET_ROUTE_OVERFLOW=allow) caps the
+# detailed router's iterations instead, and its database is a dirty one.
+set overflow_left [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+set route_iterations 64
+if {$overflow_left} {
+  if {![info exists ::env(PSET_ROUTE_OVERFLOW)] || $::env(PSET_ROUTE_OVERFLOW) ne "allow"} {
+    error "global route left overflow, see $congestion_report"
+  }
+  set route_iterations $::env(PSET_ROUTE_ITERATIONS)
+  puts "global route left overflow: detailed routing goes on, capped at $route_iterations iterations"
 }
 
 # Clock trunks
@@ -101,8 +110,11 @@ puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
 
 # Detailed route
 set route_start [clock seconds]
+# The trunks' guides use met5, which the detailed router rejects (DRT-0155)
+# unless met5 is in the signal range. Signal guides stay on met1 to met4.
+set_routing_layers -signal met1-met5 -clock $trunk_layers
 detailed_route -output_drc [file join $reports route_drc.rpt] \
-  -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+  -droute_end_iter $route_iterations -verbose 1
 puts "detailed route took [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file [file join $reports antenna.rpt]
 

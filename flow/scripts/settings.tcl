@@ -9,11 +9,11 @@ set core_margin_y 5.44
 
 # Macros
 set macro_halo 10.0
-set edge_band 40.0
+set edge_band 30.0
 set south_band 60.0
 set read_channel 80.0
 set table_channel 80.0
-set delay_gap 60.0
+set delay_gap 30.0
 set control_channel 30.0
 set row_reach 40.0
 set min_logic_channel 100.0
@@ -30,5 +30,5 @@ set signal_layers met1-met4
 set clock_layers met1-met5
 
 # Placement
-set place_density 0.68
+set place_density 0.60
 set tap_distance 14
