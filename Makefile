@@ -38,7 +38,7 @@ OPENROAD := PSET_MACROS=$(abspath $(MACROS)) NUM_CORES=$(NUM_CORES) \
 # build/ may be a link to a folder that does not exist yet.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: all synth floorplan gplace scan place cts route gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture congestion-picture clean FORCE
+.PHONY: all synth floorplan gplace scan place cts route gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture routed-picture congestion-picture clean FORCE
 all: place
 
 # Continuous integration: sign-off's function checks on the RTL, the flow
@@ -301,6 +301,12 @@ picture: $(OUT)/placed.png
 $(OUT)/placed.png: $(OUT)/placed.odb flow/scripts/picture.py
 	echo "read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def" | $(OPENROAD_EXE) -no_splash -exit
 	$(PYTHON_EXE) flow/scripts/picture.py --def $(OUT)/placed.def --lef $(PICTURE_LEFS) --out $@ --size 700
+
+# Layout picture of the routed design
+routed-picture: $(FINAL)/routed.png
+
+$(FINAL)/routed.png: $(FINAL)/6_final.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py --def $(FINAL)/6_final.def --lef $(PICTURE_LEFS) --out $@ --size 700
 
 clean:
 	rm -rf $(OUT) $(MACROS) $(ORFS_WORK)

@@ -9,11 +9,11 @@ set core_margin_y 5.44
 
 # Macros
 set macro_halo 10.0
-set edge_band 30.0
+set edge_band 30.5
 set south_band 60.0
 set read_channel 80.0
 set table_channel 80.0
-set delay_gap 30.0
+set delay_gap 30.5
 set control_channel 30.0
 set row_reach 40.0
 set min_logic_channel 100.0
