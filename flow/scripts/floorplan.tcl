@@ -147,6 +147,16 @@ place_sram $second $delay_right_x $delay_lower_y R0
 place_sram $third $delay_left_x $delay_upper_y MX
 place_sram $fourth $delay_right_x $delay_upper_y MX
 
+# The gap between the two delay-SRAM columns is a routing channel for their
+# control faces. Its rows, about 10 um wide between the halos, take no tap,
+# so the gap gets a placement blockage.
+set left_box [$first getBBox]
+set right_box [$second getBBox]
+set upper_box [$fourth getBBox]
+odb::dbBlockage_create $block [expr {[$left_box xMax] + [to_dbu $macro_halo]}] \
+  [expr {[$left_box yMin] - [to_dbu $macro_halo]}] [expr {[$right_box xMin] - [to_dbu $macro_halo]}] \
+  [expr {[$upper_box yMax] + [to_dbu $macro_halo]}]
+
 set middle_channel [expr {$delay_left_x - $macro_halo - $column_right}]
 puts [format "channel between lane 1 and the delay SRAMs %.1f um, lane 0 logic column %.1f um" \
   $middle_channel [expr {$core_notch_x - $column_right}]]
