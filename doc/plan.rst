@@ -322,20 +322,29 @@ west edge, and candidates and AHB-Lite leave on the south edge.
 * South-east arm: the four delay SRAMs in two rows, the upper row mirrored
   so that all four read faces look into one channel, where the list capture
   registers sit. A channel between them and lane 1 holds the delay-line
-  control, the configuration and the AHB slave.
+  control and the configuration.
+* South edge: candidates under the lanes, the clocks and resets at the
+  centre, AHB-Lite east of them under the delay SRAMs, where the slave and
+  its port buffers find room, and the test ports spread along the rest.
+  Packed beside the lane 1 column, the AHB pins' buffers filled its foot to
+  nearly every site (r04).
 
 Every face of these SRAMs carries pins, so no macro is flush with the
 core's edge or with another macro. Halos are 10 um. Read-data pins are
 limited to 27.6 fF, so every ``dout`` face gets a band of rows within about
 40 um, where the capture registers sit. Faces with only a few control pins
-face a routing channel of at least 30 um.
+face a routing channel of at least 30 um. The bands at the west, north and
+east edges and the gap between the two delay-SRAM columns are 30 um,
+including the halo, because every micron taken from them widens the lane
+columns (r04).
 
 **Outline size.** Cells must fill 45% of the area left by the macros, their
 halos and the notch. The eight macros with 10 um halos take 2.06 mm2. At
 the plan's estimate of 0.38 mm2 of cells that area is 0.84 mm2, and the L is
 about 2.9 mm2. The floorplan script sizes the outline from the synthesized
-cell area. In run r02 the 0.354 mm2 of synthesized cells gave the figures
-below.
+cell area. The RTL of commit 818909b gives the figures below with the flow
+of commit 82507cf (bands of 30.5 um). Run r05 had bands of 30.0 um and an
+outline of 1942.58 x 2007.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +352,9 @@ below.
    * - item
      - value
    * - die, L polygon
-     - 1937.98 x 2018.24 um bounding box, 2.894 mm2
+     - 1941.66 x 2010.08 um bounding box (3.903 mm2), 2.894 mm2
    * - notch
-     - 1000.04 x 1017.28 um
+     - 1000.04 x 1009.12 um
    * - macros with halos
      - 2.062 mm2
    * - area left for cells
@@ -418,5 +427,15 @@ sustained workload with both lanes busy every cycle and realistic strip
 occupancy, which measures throughput and latency and gives the activity for
 the power analysis. The other runs cover the cluster finder's cases,
 configuration under traffic, each reset alone, the table bypass, the
-latency range and the AHB-Lite protocol. ``design_review.rst`` names the run
-for each review finding.
+latency range, the AHB-Lite protocol, and the short resets and missing maps
+of the second review. ``design_review.rst`` names the run for each review
+finding. Line and branch coverage must reach 90%, and CI measures both.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 818909b. With the flow of commit 82507cf its
+outline has a bounding box of 1941.66 x 2010.08 um (3.903 mm2, the L itself
+2.894 mm2). From then on an
+RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason.

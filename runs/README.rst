@@ -40,3 +40,21 @@ Runs
      - 154,854 tracks
      - not run
      - 513,396 at the tree
+   * - r04 routability trials
+     - e4bf16f netlist, scratch flow copies
+     - global route without trees
+     - -0.306 to +0.304 after placement (ss, ideal clocks); -7.887 without timing-driven placement
+     - 
+     - 
+     - 154,854 down to 63,736 tracks
+     - not run
+     - 
+   * - r05 first routed pass
+     - 0ff0116 flow, 818909b RTL
+     - global route with overflow, antenna repair, detailed routing (one iteration)
+     - -0.589 after placement; -3.788 after the tree; -7.022 at global route
+     - -2.873 after placement; -117.2 after the tree; -415.8 at global route
+     - +0.099 after the tree; -0.393 at global route
+     - 132,487 tracks
+     - see r05
+     - 536,367 at the tree, taps included

@@ -8,59 +8,71 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after placement](runs/r02_placed.png)
+![pset after the clock trees](runs/r05_placed.png)
 
-The trial placement (run r02): an L outline with the link receiver's notch
+Run r05 after the clock trees: an L outline with the link receiver's notch
 in the north-east, both lanes' tables stacked on the west side and the four
 delay-line SRAMs in the south-east arm.
 
 ## Targets and results
 
-Figures are from commits 5ce15e5 (r02) and e4bf16f (r03), as each row says.
-The block is **not signed off**. `signoff` has run its function checks
-(lock, design, bench, coverage, mutants) and its early constraint checks in
-CI, and its crossings, structure and size checks on the placed netlist. The
-whole sign-off run has not been made, because global routing still ends
-with overflow (r03).
+Figures come from the runs and commits that each row names. Run r05 is the
+flow of commit 0ff0116 (bands of 30.0 um; commit 205c541 widened them to
+30.5 um after the project check found 29.9 um of clearance, and commit
+82507cf blocked placement in the delay-SRAM gap, whose rows take no tap) on
+the RTL of commit 818909b, which is frozen. The block is **not signed off**. `signoff`
+has run its function checks (lock, design, bench, coverage, mutants) and
+its early constraint checks in CI, and its crossings, structure and size
+checks on the r02 placed netlist. The whole sign-off run has not been made,
+because the first routed pass has not reached a GDS (r05, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | +0.614 ns before the tree; -0.159 ns after it; -3.4 ns at global route | r02, r03 |
-| hold at ss and ff | >= 0 | ss +0.256 ns, ff -0.015 ns after repair | r03 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | CI on e4bf16f, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | CI on e4bf16f, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | CI on e4bf16f, bench (all runs) |
-| line and branch coverage | 90% | 99.3% and 99.1% | CI on e4bf16f, `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | CI on e4bf16f, `signoff --only mutants` |
-| cells | about 35,000 (locked size 70,000) | 55,682 synthesized, 61,629 placed, 65,395 with the trees | r01, r02, r03 |
-| starting utilization | 45% | 45.0% | r02, project check |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.589 ns after placement; -3.788 ns after the tree (placement parasitics); -7.022 ns at global route | r05 |
+| hold at ss and ff | >= 0 | +0.099 ns after the tree (both corners loaded); -0.393 ns at global route | r05 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | CI on 205c541, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | CI on 205c541, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | CI on 205c541, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | CI on 205c541, `signoff --only coverage` |
+| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20 | CI on 205c541, `signoff --only mutants` |
+| cells | about 35,000 (locked size 70,000) | 55,682 synthesized (r01); 65,148 after the trees and antenna diodes | r01, r05 |
+| starting utilization | 45% | 45.0% | r05, project check |
 | scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 136 | r03, project check |
-| clock insertion delay, ss | <= 3.5 ns | 4.94 ns (miss) | r03, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 200 pins over, worst 0.53 ns (miss) | r03, clock report |
+| clock insertion delay, ss | <= 3.5 ns | 5.10 ns at the latest gated register (miss) | r05, tree stage report |
+| clock-pin slew, tt | <= 150 ps | 244 of 5,096 pins over, worst 0.446 ns (miss) | r05, clock report |
 | clock trunk on met4/met5 at double width | >= 95% | not routed | open |
-| max transition, data | 0.9 ns | 24 nets in the mask at about 1.3 ns after the tree (miss) | r03 |
+| global route overflow | 0 before detailed routing | 132,487 tracks (miss) | r05 |
 | static IR drop per rail | <= 3% | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
-| no control output unknown after reset (four-state) | none | none | CI on e4bf16f, `make check-reset` |
+| no control output unknown after reset (four-state) | none | none | CI on 205c541, `make check-reset` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the full RTL, the reference model and the
-self-checking testbench, the constraints of both modes, the flow through
-placement on the designed floorplan (run r02, setup met before the tree),
-and CI.
+table (`doc/design_review.rst`, R1 to R16), the full RTL, frozen at commit
+818909b (outline 1941.66 x 2010.08 um, 3.903 mm2, the L 2.894 mm2, with the
+flow of commit 82507cf), the
+reference model and the self-checking testbench with its twelve runs, the
+constraints of both modes, the flow through placement and CI. The four
+cases of the second review are settled: a fabric reset of any length is
+now safe (R13, a design fix), missing strip maps are written as empty
+entries (R14), tables are undefined after a core reset (R15, a
+specification rule) and a short core reset never lets an ERROR write
+through (R16).
 
-Open: the first full pass. Scan stitching and the clock trees run, but the
-trees miss insertion delay and clock slew, and global routing ends with
-154,854 overflowing tracks, mostly over the SRAMs and across the notch
-(r03). The floorplan must be rearranged before placement so that traffic
-between the west column and the south-east arm has channels, and the trees
-need fewer levels above the clock gates. Detailed routing, antennas, GDS,
-the whole sign-off run in both modes, the trunk-layer figure, IR drop, DRC
-and LVS are not run, and RTL is not frozen. `make signoff` runs every stage,
-the sign-off and the design checks, and at this commit stops at global
-routing.
+Open: the first full pass. Routing does not close at the 45% outline (r04):
+the placer spreads each lane around its tables and into the arm, and the
+global router then runs nets straight across the SRAMs, whose obstructions
+cover met1 to met4. Trials with routability-driven placement, denser met4
+tracks, lighter adjustments and narrower bands cut the overflow of the r03
+netlist from 154,854 to 63,736 tracks, but the clock trees and 1,505 hold
+buffers bring r05 back to 132,487. The trees also miss insertion delay
+(5.10 ns against 3.5 ns at ss), and legalization after the hold buffers
+leaves setup at -3.8 ns. r05 goes on to detailed routing with the overflow,
+as a dirty first pass, and its GDS, the whole sign-off run in both modes,
+the trunk-layer figure, IR drop, DRC and LVS are still to come.
+`make signoff` runs every stage, the sign-off and the design checks, and
+stops at routing unless `PSET_ROUTE_OVERFLOW=allow` is given.
 
 ## Tools
 
@@ -79,12 +91,13 @@ It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants
 synthesis, floorplan, power grid and global placement with the project's
 floorplan check, the four-state reset check on the synthesized netlist
 (each check also on a deliberately broken copy, which must fail), and
-`signoff run signoff/pset.toml --early` on the placed database. It takes
-about 30 minutes on 8 threads.
+`signoff run signoff/pset.toml --early` on the placed database. It took 35
+minutes on 4 threads on commit 205c541, most of it in the bench, coverage
+and mutant runs (about 20 minutes each, in parallel).
 
 Other targets: `make place`, `make cts`, `make route`, `make gds`,
 `make signoff` (every stage, the whole sign-off and the design checks),
-`make design-checks`, `make picture` and `make check`.
+`make design-checks`, `make picture`, `make routed-picture`, `make congestion-picture` and `make check`.
 
 ## Layout of the repository
 
