@@ -108,9 +108,3 @@ reason = "the held address and write data stay stable from before the request ri
 scheme = "qualified"
 from = ["u_cdc.fabric_read_data"]
 reason = "the held read data stays stable while the acknowledge is high; the fabric takes it only under the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "u_cdc.core_address", "u_cdc.core_write_data", "u_cdc.held_write"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer is bypassed by test_mode and scan_enable holds every flop on its scan input, so no functional crossing is taken and every chain stays in one domain"
