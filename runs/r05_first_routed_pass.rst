@@ -108,3 +108,52 @@ check on its placed database: 514 cells in the gap between the two
 delay-SRAM columns lay over 15 um from a tap, since rows of about 10 um
 between the halos take none. r05's gap was 30.0 um and has the same cells.
 Commit 82507cf puts a placement blockage over the gap.
+
+Sign-off checks before routing
+------------------------------
+
+``signoff run`` with ``--only`` on a scratch copy of ``signoff/pset.toml``
+whose ``files.odb`` names ``build/pset/cts.odb`` (the copy is not kept):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 70 s
+         note: compared only with scan_enable = 0, test_mode = 0
+   PASS  rtl          6 of 6 items passed, 112 s
+   PASS  crossings    7 of 7 items passed, 51 s
+         note: mode shift only shifts scan chains, and was not searched
+   PASS  size         2 of 2 items passed, 21 s
+
+The first crossings run failed on the configuration's own entry for the
+shift mode, which this signoff version no longer searches, and commit
+fdde407 removed it.
+
+Not run
+-------
+
+After one round of antenna repair the incremental global route of the
+27,381 touched nets had not ended after more than an hour, so detailed
+routing, fill, the GDS, the trunk-layer figure, the whole sign-off run in
+both modes, IR drop, DRC and LVS were not reached, and ``route.tcl`` after
+antenna repair is still untested. The hold at global route (-0.393 ns) was
+not repaired.
+
+What follows
+------------
+
+The pass shows three causes that closure must remove, in this order.
+
+* The lanes need compact regions at the 45% outline. The placer spreads
+  each lane around its tables, and nets then cross the SRAMs. Region
+  constraints that the placer accepts, or a floorplan with one compact
+  region per lane, come first.
+* The trees have 2.8 ns of setup skew at ss and reach 5.10 ns, which
+  brings 1,505 hold buffers into the full lanes and moves cells by up to
+  510 um at legalization. Fewer levels above the clock gates and gated
+  branches balanced with the free ones would remove most of both.
+* Lane 0's selection logic lies partly below its own tables (2,203 of its
+  5,217 cells between y = 750 and 1,000 um, in lane 1's half), most likely
+  pulled toward its candidate pins on the south edge, and its nets then
+  cross lane 1's tables. A retiming stage beside the pins would use the
+  spare cycle that the plan keeps below the 10-cycle latency.

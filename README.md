@@ -22,9 +22,10 @@ flow of commit 0ff0116 (bands of 30.0 um; commit 205c541 widened them to
 82507cf blocked placement in the delay-SRAM gap, whose rows take no tap) on
 the RTL of commit 818909b, which is frozen. The block is **not signed off**. `signoff`
 has run its function checks (lock, design, bench, coverage, mutants) and
-its early constraint checks in CI, and its crossings, structure and size
-checks on the r02 placed netlist. The whole sign-off run has not been made,
-because the first routed pass has not reached a GDS (r05, below).
+its early constraint checks in CI, and its structure, equivalence, RTL
+comparison, crossings and size checks on the r05 database after the trees,
+which all pass. The whole sign-off run has not been made, because the
+first routed pass has not reached a GDS (r05, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
