@@ -124,10 +124,25 @@ whose ``files.odb`` names ``build/pset/cts.odb`` (the copy is not kept):
    PASS  crossings    7 of 7 items passed, 51 s
          note: mode shift only shifts scan chains, and was not searched
    PASS  size         2 of 2 items passed, 21 s
+   PASS  gatesim      24 of 24 items passed, 566 s
 
-The first crossings run failed on the configuration's own entry for the
-shift mode, which this signoff version no longer searches, and commit
-fdde407 removed it.
+gatesim ran the twelve bench runs on the synthesized netlist and on the
+netlist of the tree database. The first crossings run failed on the
+configuration's own entry for the shift mode, which this signoff version no
+longer searches, and commit fdde407 removed it. A tree built with
+``-balance_levels`` gave the same arrivals and the same 1,505 hold buffers,
+so the flag was not kept.
+
+Pins off the tracks
+-------------------
+
+Detailed routing from ``5_1_grt.odb`` in a scratch session stopped at once
+on a test pin whose shape was off the manufacturing grid (DRT-0416). The
+floorplan spaced the candidate and test pins by computed steps, which left
+642 pin centres off their layer's tracks and 57 shape edges off the 5 nm
+grid. The next commit puts every pin on a track of its layer. The scratch
+session moved the pins of the r05 database onto their tracks before
+routing.
 
 Not run
 -------

@@ -182,15 +182,24 @@ proc bus_bits {pattern} {
 
 # Pins go at their exact place on the edge: place_pin's -force_to_die_boundary
 # knows only the die's bounding box, not the notch.
+# Each pin's centre goes on a track of its layer (met2 x = 0.23 + 0.46 k,
+# met3 y = 0.34 + 0.68 k). Off the tracks the detailed router stops on pin
+# shapes off the manufacturing grid (DRT-0416, r05).
+proc on_track {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
 proc pin_row {names edge start step} {
   global notch_x notch_y pin_layer_x pin_layer_y
   set offset $start
   foreach name $names {
+    set along_x [on_track $offset 0.23 0.46]
+    set along_y [on_track $offset 0.34 0.68]
     switch $edge {
-      south { set location [list $offset 0.245] }
-      notch_south { set location [list $offset [expr {$notch_y - 0.245}]] }
-      west { set location [list 0.4 $offset] }
-      notch_west { set location [list [expr {$notch_x - 0.4}] $offset] }
+      south { set location [list $along_x 0.245] }
+      notch_south { set location [list $along_x [expr {$notch_y - 0.245}]] }
+      west { set location [list 0.4 $along_y] }
+      notch_west { set location [list [expr {$notch_x - 0.4}] $along_y] }
     }
     if {$edge in {south notch_south}} {
       set layer $pin_layer_x
