@@ -51,10 +51,10 @@ Runs
      - 
    * - r05 first routed pass
      - 0ff0116 flow, 818909b RTL
-     - global route with overflow, antenna repair, detailed routing (one iteration)
+     - global route with overflow, one round of antenna repair; detailed routing started, not finished
      - -0.589 after placement; -3.788 after the tree; -7.022 at global route
      - -2.873 after placement; -117.2 after the tree; -415.8 at global route
      - +0.099 after the tree; -0.393 at global route
      - 132,487 tracks
-     - see r05
+     - not reached
      - 536,367 at the tree, taps included

@@ -140,7 +140,7 @@ Detailed routing from ``5_1_grt.odb`` in a scratch session stopped at once
 on a test pin whose shape was off the manufacturing grid (DRT-0416). The
 floorplan spaced the candidate and test pins by computed steps, which left
 642 pin centres off their layer's tracks and 57 shape edges off the 5 nm
-grid. The next commit puts every pin on a track of its layer. The scratch
+grid. The floorplan script now puts every pin on a track of its layer. The scratch
 session moved the pins of the r05 database onto their tracks before
 routing.
 
@@ -148,9 +148,13 @@ Not run
 -------
 
 After one round of antenna repair the incremental global route of the
-27,381 touched nets had not ended after more than an hour, so detailed
-routing, fill, the GDS, the trunk-layer figure, the whole sign-off run in
-both modes, IR drop, DRC and LVS were not reached, and ``route.tcl`` after
+27,381 touched nets had not ended after more than an hour, and it was
+stopped. Detailed routing was then started in a scratch session from
+``5_1_grt.odb`` without antenna repair, with the pins moved onto their
+tracks and one iteration on eleven threads. It reached 10% of its first
+iteration in ten minutes and was still running when the session ended, so
+fill, the GDS, the trunk-layer figure, the whole sign-off run in both
+modes, IR drop, DRC and LVS were not reached, and ``route.tcl`` after
 antenna repair is still untested. The hold at global route (-0.393 ns) was
 not repaired.
 

@@ -23,8 +23,8 @@ flow of commit 0ff0116 (bands of 30.0 um; commit 205c541 widened them to
 the RTL of commit 818909b, which is frozen. The block is **not signed off**. `signoff`
 has run its function checks (lock, design, bench, coverage, mutants) and
 its early constraint checks in CI, and its structure, equivalence, RTL
-comparison, crossings and size checks on the r05 database after the trees,
-which all pass. The whole sign-off run has not been made, because the
+comparison, crossings, size and gate-level simulation checks on the r05
+database after the trees, which all pass. The whole sign-off run has not been made, because the
 first routed pass has not reached a GDS (r05, below).
 
 | target | limit | measured | run |
@@ -69,9 +69,12 @@ tracks, lighter adjustments and narrower bands cut the overflow of the r03
 netlist from 154,854 to 63,736 tracks, but the clock trees and 1,505 hold
 buffers bring r05 back to 132,487. The trees also miss insertion delay
 (5.10 ns against 3.5 ns at ss), and legalization after the hold buffers
-leaves setup at -3.8 ns. r05 goes on to detailed routing with the overflow,
-as a dirty first pass, and its GDS, the whole sign-off run in both modes,
-the trunk-layer figure, IR drop, DRC and LVS are still to come.
+leaves setup at -3.8 ns. r05 went on towards detailed routing with the
+overflow, as a dirty first pass. Antenna repair's reroute did not end
+within an hour, and the detailed router first stopped on pins off the
+manufacturing grid, which the floorplan now puts on their tracks. Its GDS,
+the whole sign-off run in both modes, the trunk-layer figure, IR drop, DRC
+and LVS are still to come, and signoff/pending has no rows yet.
 `make signoff` runs every stage, the sign-off and the design checks, and
 stops at routing unless `PSET_ROUTE_OVERFLOW=allow` is given.
 
