@@ -56,5 +56,5 @@ Runs
      - -2.873 after placement; -117.2 after the tree; -415.8 at global route
      - +0.099 after the tree; -0.393 at global route
      - 132,487 tracks
-     - not reached
+     - 315,367 at 30% of the first detailed-route iteration (stopped)
      - 536,367 at the tree, taps included

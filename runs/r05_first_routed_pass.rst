@@ -151,8 +151,9 @@ After one round of antenna repair the incremental global route of the
 27,381 touched nets had not ended after more than an hour, and it was
 stopped. Detailed routing was then started in a scratch session from
 ``5_1_grt.odb`` without antenna repair, with the pins moved onto their
-tracks and one iteration on eleven threads. It reached 10% of its first
-iteration in ten minutes and was still running when the session ended, so
+tracks and one iteration on eleven threads. It reported 315,367
+violations at 30% of its first iteration, 25 minutes in, and was stopped
+there, so
 fill, the GDS, the trunk-layer figure, the whole sign-off run in both
 modes, IR drop, DRC and LVS were not reached, and ``route.tcl`` after
 antenna repair is still untested. The hold at global route (-0.393 ns) was

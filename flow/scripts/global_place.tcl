@@ -12,6 +12,12 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density
 puts "global placement took [expr {[clock seconds] - $start}] s"
 
+# Legalization
+# A few cells are left inside the placement blockage of the delay-SRAM gap,
+# where no row has a tap, and the early sign-off run reads this database.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {1000 200}
+
 # Buffers added during placement join the grid
 global_connect
 

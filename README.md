@@ -44,7 +44,7 @@ first routed pass has not reached a GDS (r05, below).
 | clock trunk on met4/met5 at double width | >= 95% | not routed | open |
 | global route overflow | 0 before detailed routing | 132,487 tracks (miss) | r05 |
 | static IR drop per rail | <= 3% | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| DRC, LVS, antennas | clean | not run; the detailed router counted 315,367 violations at 30% of its first iteration before it was stopped | r05 |
 | no control output unknown after reset (four-state) | none | none | CI on 205c541, `make check-reset` |
 
 ## Status
