@@ -17,25 +17,26 @@ delay-line SRAMs in the south-east arm.
 ## Targets and results
 
 Figures come from the runs and commits that each row names. Run r05 is the
-flow of commit 0ff0116 (bands of 30.0 um; commit 205c541 widened them to
-30.5 um after the project check found 29.9 um of clearance, and commit
-82507cf blocked placement in the delay-SRAM gap, whose rows take no tap) on
-the RTL of commit 818909b, which is frozen. The block is **not signed off**. `signoff`
-has run its function checks (lock, design, bench, coverage, mutants) and
-its early constraint checks in CI, and its structure, equivalence, RTL
-comparison, crossings, size and gate-level simulation checks on the r05
-database after the trees, which all pass. The whole sign-off run has not been made, because the
-first routed pass has not reached a GDS (r05, below).
+flow of commit 0ff0116 on the RTL of commit 818909b, which is frozen. Later
+commits changed the floorplan after what r05 showed: bands of 30.5 um
+instead of 30.0 (205c541), a placement blockage in the delay-SRAM gap
+(82507cf), pins on their tracks (717ffcc) and a legalization after global
+placement (de31578). The block is **not signed off**. `signoff` has run its
+function checks (lock, design, bench, coverage, mutants) and its early
+constraint checks in CI, and its structure, equivalence, RTL comparison,
+crossings, size and gate-level simulation checks on the r05 database after
+the trees, which all pass. The whole sign-off run has not been made,
+because the first routed pass has not reached a GDS (r05, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.589 ns after placement; -3.788 ns after the tree (placement parasitics); -7.022 ns at global route | r05 |
 | hold at ss and ff | >= 0 | +0.099 ns after the tree (both corners loaded); -0.393 ns at global route | r05 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | CI on 205c541, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | CI on 205c541, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | CI on 205c541, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | CI on 205c541, `signoff --only coverage` |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20 | CI on 205c541, `signoff --only mutants` |
+| calorimeter clusters per crossing | >= 4 | 4.0 | CI on 717ffcc, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | CI on 717ffcc, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | CI on 717ffcc, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | CI on 717ffcc, `signoff --only coverage` |
+| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20 | CI on 717ffcc, `signoff --only mutants` |
 | cells | about 35,000 (locked size 70,000) | 55,682 synthesized (r01); 65,148 after the trees and antenna diodes | r01, r05 |
 | starting utilization | 45% | 45.0% | r05, project check |
 | scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 136 | r03, project check |
@@ -45,7 +46,7 @@ first routed pass has not reached a GDS (r05, below).
 | global route overflow | 0 before detailed routing | 132,487 tracks (miss) | r05 |
 | static IR drop per rail | <= 3% | not run | open |
 | DRC, LVS, antennas | clean | not run; the detailed router counted 315,367 violations at 30% of its first iteration before it was stopped | r05 |
-| no control output unknown after reset (four-state) | none | none | CI on 205c541, `make check-reset` |
+| no control output unknown after reset (four-state) | none | none | CI on 717ffcc, `make check-reset` |
 
 ## Status
 
@@ -95,9 +96,11 @@ It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants
 synthesis, floorplan, power grid and global placement with the project's
 floorplan check, the four-state reset check on the synthesized netlist
 (each check also on a deliberately broken copy, which must fail), and
-`signoff run signoff/pset.toml --early` on the placed database. It took 35
-minutes on 4 threads on commit 205c541, most of it in the bench, coverage
-and mutant runs (about 20 minutes each, in parallel).
+`signoff run signoff/pset.toml --early` on the placed database. It took 42
+minutes on 4 threads on commit 717ffcc while other runs shared the machine,
+27 of them in the bench, coverage and mutant runs, which run in parallel.
+That is over the 20 minutes that CI aims at, and the steps were not timed
+on a quiet machine.
 
 Other targets: `make place`, `make cts`, `make route`, `make gds`,
 `make signoff` (every stage, the whole sign-off and the design checks),
