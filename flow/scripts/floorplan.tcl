@@ -149,13 +149,16 @@ place_sram $fourth $delay_right_x $delay_upper_y MX
 
 # The gap between the two delay-SRAM columns is a routing channel for their
 # control faces. Its rows, about 10 um wide between the halos, take no tap,
-# so the gap gets a placement blockage.
-set left_box [$first getBBox]
-set right_box [$second getBBox]
-set upper_box [$fourth getBBox]
-odb::dbBlockage_create $block [expr {[$left_box xMax] + [to_dbu $macro_halo]}] \
-  [expr {[$left_box yMin] - [to_dbu $macro_halo]}] [expr {[$right_box xMin] - [to_dbu $macro_halo]}] \
-  [expr {[$upper_box yMax] + [to_dbu $macro_halo]}]
+# so the gap gets a placement blockage beside each row of SRAMs. The read
+# channel between the rows stays open, since its rows run across the gap and
+# carry taps there.
+foreach {left right} [list $first $second $third $fourth] {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  odb::dbBlockage_create $block [expr {[$left_box xMax] + [to_dbu $macro_halo]}] \
+    [expr {[$left_box yMin] - [to_dbu $macro_halo]}] [expr {[$right_box xMin] - [to_dbu $macro_halo]}] \
+    [expr {[$left_box yMax] + [to_dbu $macro_halo]}]
+}
 
 set middle_channel [expr {$delay_left_x - $macro_halo - $column_right}]
 puts [format "channel between lane 1 and the delay SRAMs %.1f um, lane 0 logic column %.1f um" \

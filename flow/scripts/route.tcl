@@ -55,18 +55,19 @@ write_db [file join [file dirname $::env(PSET_OUT)] 5_1_grt.odb]
 # Detailed routing starts only from a global route without overflow. The
 # router leaves the congestion report only when some remains. A run that is
 # allowed to go on with overflow (PSET_ROUTE_OVERFLOW=allow) caps the
-# detailed router's iterations instead and repairs antennas once, since each
-# round reroutes every net that it touches, and its database is a dirty one.
+# detailed router's iterations instead and leaves the antennas unrepaired,
+# because on such a database the incremental global route after one round of
+# repair did not end within an hour (r05). Its database is a dirty one.
 set overflow_left [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
 set route_iterations 64
-set antenna_iterations 5
+set antenna_repair 1
 if {$overflow_left} {
   if {![info exists ::env(PSET_ROUTE_OVERFLOW)] || $::env(PSET_ROUTE_OVERFLOW) ne "allow"} {
     error "global route left overflow, see $congestion_report"
   }
   set route_iterations $::env(PSET_ROUTE_ITERATIONS)
-  set antenna_iterations 1
-  puts "global route left overflow: detailed routing goes on, capped at $route_iterations iterations"
+  set antenna_repair 0
+  puts "global route left overflow: detailed routing goes on, capped at $route_iterations iterations, antennas not repaired"
 }
 
 # Clock trunks
@@ -107,9 +108,11 @@ puts "$trunk_nets trunk nets under the clock_trunk rule"
 
 # Antennas
 set antenna_start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $antenna_iterations -ratio_margin 30
-check_placement
-puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
+if {$antenna_repair} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  check_placement
+  puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
+}
 
 # Detailed route
 set route_start [clock seconds]
