@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` holds the figures of the last whole sign-off run and is written
+by ``signoff run signoff/pset.toml --record`` (r06). Later whole runs compare
+their figures with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -58,3 +62,12 @@ Runs
      - 132,487 tracks
      - 315,367 at 30% of the first detailed-route iteration (stopped)
      - 536,367 at the tree, taps included
+   * - r06 routed pass and whole sign-off run
+     - 1494346 flow, 818909b RTL
+     - GDS from a dirty route (two detailed-route iterations), whole sign-off run in both modes
+     - +0.063 after placement; -1.793 after the tree; -5.235 after routing (global-route parasitics); -9.428 at sign-off (ss, func)
+     - 0 after placement; -46.5 after the tree; -637.2 after routing
+     - +0.072 after the tree; -0.076 at sign-off (tt)
+     - 142,457 tracks
+     - 2,485,550 router markers; 28 DRC rules broken
+     - 523,000 at sign-off

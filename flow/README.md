@@ -86,7 +86,7 @@ The SDC is then read again with `::clock_tree_built` set, so that port budgets f
 
 Trunk nets (clock nets that clock no register, SRAM or clock gate) take the clock layer range met4 to met5 in the global router, while leaves and signals stay on met1 to met4. After global routing they get the `clock_trunk` rule of double width and spacing on met4 and met5. Set before global routing, the rule made the router drop it again net by net in its congestion rounds.
 
-Global routing does not converge on this floorplan, and the route stage stops there. The table gives the global router's final reports on the clock-tree database (about 65,000 nets).
+Global routing does not converge on this floorplan, and the route stage stops there. The table gives the global router's final reports on r03's clock-tree database (about 65,000 nets). Later settings and r06's figures are in `runs/`.
 
 | layer adjustments met1 to met4 | rounds | met1 | met2 | met3 | met4 | overflow |
 |---|---|---|---|---|---|---|
@@ -96,7 +96,7 @@ Global routing does not converge on this floorplan, and the route stage stops th
 
 Most of the overflow is not in the open core. Of the 34,000 overflowing tracks that the 30-round report lists, 9,500 lie in the notch and 18,300 over SRAMs, whose obstructions cover met1 to met4, and another 3,300 within 30 um of an SRAM. Only 3,000 lie in the rows between. The router cannot pass the traffic between the lanes, the delay line and the strip corner through the channels that the macros leave, so it crosses the macros and the notch instead, and its rounds of rip-up grew the wire length from 5.0 m to 6.6 m without reducing the overflow. A trial floorplan at a 36% target (the core 98 um wider, everything else unchanged) still left 61,000 overflowing tracks after five rounds, at an average usage of 55%, so area alone does not cure it. The channels need room for routing: soft placement blockages over the channel mouths before global placement, as the placer fills the channels with logic, more room at the notch's inner corner, and wider gaps where the tables and the delay SRAMs face each other.
 
-Detailed routing starts only from a global route without overflow. The script then gives the trunk nets their rule, repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30`), routes, places filler cells and runs `global_connect`. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
+Detailed routing starts only from a global route without overflow, unless `PSET_ROUTE_OVERFLOW=allow` is given. It then goes on with overflow, capped at `PSET_ROUTE_ITERATIONS` iterations and without antenna repair, which gave the dirty routed database of r06. The script gives the trunk nets their rule, repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30`), routes, places filler cells and runs `global_connect`. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
 
 ## GDS
 
