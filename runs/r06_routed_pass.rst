@@ -205,8 +205,10 @@ and global placement were run again in scratch sessions beside the pass,
 each followed by the global-route step of ``route.tcl`` (adjustments 0.15,
 0.05, 0, 0 and the notch at zero capacity, overflow allowed). These trials
 place without timing or routability driving (``global_placement -density
-0.60``), have no clock trees, and use three threads. Their scripts were
-copies of the flow with one setting changed, and are not kept.
+0.60``), have no clock trees, and use two or three threads. Their scripts
+were copies of the flow with one setting changed, and are not kept. The
+first row and t6 ran on the floorplan from before commit 1494346, whose
+gap blockage differs only across the delay SRAMs' read channel.
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +265,11 @@ SRAM faces. At 45% the arm is covered in overflow, from the finder and mask
 outputs that run from the inner corner to the write faces of the lower
 delay SRAMs on the south band, and the lanes' own nets cross their tables.
 The netlist from ORFS's speed script has half the cells and removes a third
-of the overflow, but its setup after placement and repair was -5.0 ns (TNS
--2,708 ns), so it is no way out either. The global placer's region support
-failed on this floorplan: with an inclusive region per lane it counted the
-SRAMs into each region's fixed area, reported a negative utilization and
-diverged (GPL-0305).
+of the overflow, but its setup after placement and repair, in a copy of the
+whole flow up to that stage, was -5.0 ns (TNS -2,708 ns), so it is no way
+out either. The global placer's region support failed on this floorplan:
+with an inclusive region per lane it counted the SRAMs into each region's
+fixed area, reported a negative utilization and diverged (GPL-0305).
 
 What follows
 ------------
