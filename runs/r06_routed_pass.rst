@@ -203,8 +203,8 @@ Routability at other outlines and netlists
 To find out how far the 45% outline is from a routable one, the floorplan
 and global placement were run again in scratch sessions beside the pass,
 each followed by the global-route step of ``route.tcl`` (adjustments 0.15,
-0.05, 0, 0 and the notch at zero capacity, overflow allowed). These trials
-place without timing or routability driving (``global_placement -density
+0.05, 0, 0 and the notch at zero capacity, overflow allowed). Trials t1
+to t6 place without timing or routability driving (``global_placement -density
 0.60``), have no clock trees, and use two or three threads. Their scripts
 were copies of the flow with one setting changed, and are not kept. The
 first row and t6 ran on the floorplan from before commit 1494346, whose
@@ -248,6 +248,13 @@ gap blockage differs only across the delay SRAMs' read channel.
      - 684,259
      - 45,903
      - 77% / 70%
+   * - t7
+     - the whole committed flow at a 38% outline, on eight threads,
+       measured after global placement, after scan and repair, and after
+       the trees
+     - 932,560
+     - 39,566, then 51,525, then 62,892
+     - 72% / 74%, then 79% / 84% after the trees
    * - t6
      - each lane's cells started in its own half of the west column, the
        rest in the arm, then placement from there
@@ -256,20 +263,24 @@ gap blockage differs only across the delay SRAMs' read channel.
        list of overflowing gcells (the total was not printed)
      - not read
 
-These trials have no trees, which doubled the overflow from r04's trial to
-r05. An earlier trial at 36% with the r03 floorplan, settings and trees
-left 61,000 (``flow/README.md``), so the 38% figure is a lower bound until
-a full pass runs there. Overflow falls by a factor of ten between 45% and
-38%, and the rest at 38% sits at the notch corner's strip pins and at a few
-SRAM faces. At 45% the arm is covered in overflow, from the finder and mask
-outputs that run from the inner corner to the write faces of the lower
-delay SRAMs on the south band, and the lanes' own nets cross their tables.
-The netlist from ORFS's speed script has half the cells and removes a third
-of the overflow, but its setup after placement and repair, in a copy of the
-whole flow up to that stage, was -5.0 ns (TNS -2,708 ns), so it is no way
-out either. The global placer's region support failed on this floorplan:
-with an inclusive region per lane it counted the SRAMs into each region's
-fixed area, reported a negative utilization and diverged (GPL-0305).
+Trials t1 to t6 have no trees. Overflow falls by a factor of ten between
+45% and 38% with plain placement, and the rest at 38% sits at the notch
+corner's strip pins and at a few SRAM faces. The whole flow at 38% (t7)
+takes it back to 62,892 after the trees. Its timing- and routability-driven
+placement, which keeps the resizer's buffers, gives 39,566 where plain
+placement gave 6,597, scan stitching and repair add 12,000, and the trees
+with their 1,726 hold buffers another 11,000. Setup after the trees was
++0.163 ns and hold +0.107 ns there. At 45% plain placement already
+overflows by 68,403, and the arm is covered in overflow, from the finder
+and mask outputs that run from the inner corner to the write faces of the
+lower delay SRAMs on the south band, while the lanes' own nets cross their
+tables. The netlist from ORFS's speed script has half the cells and removes
+a third of the overflow, but its setup after placement and repair, in a
+copy of the whole flow up to that stage, was -5.0 ns (TNS -2,708 ns), so it
+is no way out either. The global placer's region support failed on this
+floorplan: with an inclusive region per lane it counted the SRAMs into each
+region's fixed area, reported a negative utilization and diverged
+(GPL-0305).
 
 What follows
 ------------
@@ -278,10 +289,11 @@ The pass reached a GDS and a whole sign-off run, and most misses come back
 to routing at the 45% outline. The trials above put the limit in numbers.
 The committed arrangement overflows by 68,000 to 76,000 tracks before the
 trees, settings and seeded placement take off a tenth, and a lighter
-netlist a third at the cost of 5 ns of setup. Only more room for the logic
-changed the figure by an order of magnitude, before the trees. The
-requirement fixes the starting utilization at 45%, so closure needs one of
-these:
+netlist a third at the cost of 5 ns of setup. More room for the logic cut
+the overflow of plain placement tenfold, but the flow's own placement
+modes, scan, repair and trees brought most of it back at 38%. The
+requirement fixes the starting utilization at 45%, so closure needs the
+flow's stages to add far less congestion, and beyond that one of these:
 
 * an arrangement with less routing across the macros at the same area,
   above all the lower delay SRAMs' write faces, which now face the south
@@ -289,9 +301,10 @@ these:
 * less routing demand from the lanes' scoring and selection logic, which
   is an RTL change after freeze and needs this record as its reason.
 * a decision on the 45% target by the owner of the requirements, with the
-  figures of t1 to t3.
+  figures of t1 to t3 and t7.
 
-Three faults of the flow itself come first in any of them. The detailed
-router must be kept off met5 for signals, the trees must reach 3.5 ns and
-150 ps before routing, and a route that closes must repair antennas and
-timing after detailed routing.
+Faults of the flow itself come first in any of them. The placement mode
+must be chosen on routed congestion and not on slack alone, the trees must
+reach 3.5 ns and 150 ps with a skew that does not call for 1,400 hold
+buffers, the detailed router must be kept off met5 for signals, and a
+route that closes must repair antennas and timing after detailed routing.

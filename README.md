@@ -58,13 +58,15 @@ at all three corners with its figures in `runs/signoff.csv`, and every
 miss listed in `signoff/pending`.
 
 Open: closure. The route is dirty because the global router overflows at
-the 45% outline. Trials in r06 put the design an order of magnitude away
-from a clean global route there (68,403 overflowing tracks before the
-trees with plain placement, 6,597 at a 38% outline), and placement
-settings, seeded placement or a lighter netlist do not close the gap. The
-next steps are an arrangement with less routing across the macros (the
-lower delay SRAMs' write faces first), less routing demand from the lanes'
-logic, or a decision on the 45% target by the owner of the requirements.
+the 45% outline. Trials in r06 put the design far from a clean global route
+there (68,403 overflowing tracks before the trees with plain placement),
+and placement settings, seeded placement or a lighter netlist do not close
+the gap. A 38% outline cut that to 6,597, but the whole flow there still
+reached 62,892 after its timing-driven placement, scan, repair and trees.
+The next steps are flow stages that add far less congestion, then an
+arrangement with less routing across the macros (the lower delay SRAMs'
+write faces first), less routing demand from the lanes' logic, or a
+decision on the 45% target by the owner of the requirements.
 The detailed router must also be kept off met5 for signals (623 mm there in
 r06), and the trees miss insertion delay, clock-pin slew and port skew
 before routing. `make signoff` runs every stage, the sign-off and the
