@@ -204,7 +204,8 @@ To find out how far the 45% outline is from a routable one, the floorplan
 and global placement were run again in scratch sessions beside the pass,
 each followed by the global-route step of ``route.tcl`` (adjustments 0.15,
 0.05, 0, 0 and the notch at zero capacity, overflow allowed). Trials t1
-to t6 place without timing or routability driving (``global_placement -density
+to t6 place without timing or routability driving (t8 and t9 with one of
+them) (``global_placement -density
 0.60``), have no clock trees, and use two or three threads. Their scripts
 were copies of the flow with one setting changed, and are not kept. The
 first row and t6 ran on the floorplan from before commit 1494346, whose
@@ -255,6 +256,16 @@ gap blockage differs only across the delay SRAMs' read channel.
      - 932,560
      - 39,566, then 51,525, then 62,892
      - 72% / 74%, then 79% / 84% after the trees
+   * - t8
+     - routability-driven placement alone, outline at 38% utilization
+     - 932,560
+     - 46,717
+     - 76% / 73%
+   * - t9
+     - timing-driven placement alone, outline at 38% utilization
+     - 932,560
+     - 10,842
+     - 57% / 59%
    * - t6
      - each lane's cells started in its own half of the west column, the
        rest in the arm, then placement from there
@@ -263,14 +274,15 @@ gap blockage differs only across the delay SRAMs' read channel.
        list of overflowing gcells (the total was not printed)
      - not read
 
-Trials t1 to t6 have no trees. Overflow falls by a factor of ten between
-45% and 38% with plain placement, and the rest at 38% sits at the notch
-corner's strip pins and at a few SRAM faces. The whole flow at 38% (t7)
-takes it back to 62,892 after the trees. Its timing- and routability-driven
-placement, which keeps the resizer's buffers, gives 39,566 where plain
-placement gave 6,597, scan stitching and repair add 12,000, and the trees
-with their 1,726 hold buffers another 11,000. Setup after the trees was
-+0.163 ns and hold +0.107 ns there. At 45% plain placement already
+Trials t1 to t6, t8 and t9 have no trees. Overflow falls by a factor of ten
+between 45% and 38% with plain placement, and the rest at 38% sits at the
+notch corner's strip pins and at a few SRAM faces. The whole flow at 38%
+(t7) takes it back to 62,892 after the trees. Its timing- and routability-
+driven placement gives 39,566 where plain placement gave 6,597, and the
+routability mode is the cause, since it gives 46,717 on its own (t8) and
+the timing mode 10,842 (t9). Scan stitching and repair add 12,000, and the
+trees with their 1,726 hold buffers another 11,000. Setup after the trees
+was +0.163 ns and hold +0.107 ns there. At 45% plain placement already
 overflows by 68,403, and the arm is covered in overflow, from the finder
 and mask outputs that run from the inner corner to the write faces of the
 lower delay SRAMs on the south band, while the lanes' own nets cross their
@@ -303,8 +315,11 @@ flow's stages to add far less congestion, and beyond that one of these:
 * a decision on the 45% target by the owner of the requirements, with the
   figures of t1 to t3 and t7.
 
-Faults of the flow itself come first in any of them. The placement mode
-must be chosen on routed congestion and not on slack alone, the trees must
-reach 3.5 ns and 150 ps with a skew that does not call for 1,400 hold
-buffers, the detailed router must be kept off met5 for signals, and a
-route that closes must repair antennas and timing after detailed routing.
+Faults of the flow itself come first in any of them. Global placement must
+drop the routability mode, which multiplied the overflow at 38% by four to
+seven, and at 45% the flow's two modes together gave 76,299 against 68,403
+for plain placement (r04's trials, which adopted the mode, ran on other
+settings). The trees must reach 3.5 ns and 150 ps with a skew that does not
+call for 1,400 hold buffers, the detailed router must be kept off met5 for
+signals, and a route that closes must repair antennas and timing after
+detailed routing.

@@ -62,8 +62,11 @@ the 45% outline. Trials in r06 put the design far from a clean global route
 there (68,403 overflowing tracks before the trees with plain placement),
 and placement settings, seeded placement or a lighter netlist do not close
 the gap. A 38% outline cut that to 6,597, but the whole flow there still
-reached 62,892 after its timing-driven placement, scan, repair and trees.
-The next steps are flow stages that add far less congestion, then an
+reached 62,892 after its placement, scan, repair and trees, and most of
+that came from routability-driven placement (46,717 with that mode alone,
+10,842 with timing-driven placement alone). The next steps are global
+placement without the routability mode and trees that need far fewer hold
+buffers, then an
 arrangement with less routing across the macros (the lower delay SRAMs'
 write faces first), less routing demand from the lanes' logic, or a
 decision on the 45% target by the owner of the requirements.
