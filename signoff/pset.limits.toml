@@ -102,3 +102,7 @@ max = 10
 [[goal]]
 figure = "bench_pair_scores_per_cycle" # FIGURE pair_scores_per_cycle; 50 at five kept clusters
 min = 50.0
+
+[[goal]]
+figure = "die_area_um2"                # bounding box of the L at RTL freeze, 1941.66 x 2010.08 um at 45% starting utilization
+max = 3903000.0
