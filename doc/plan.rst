@@ -310,41 +310,87 @@ Floorplan
 ---------
 
 The outline is an L. The link receiver macro of the ASIC fills a notch of
-about 1,000 x 1,000 um in the north-east corner. Strip maps enter on the
+about 1,000 x 820 um in the north-east corner. Strip maps enter on the
 notch's two inner edges, near the inner corner, calorimeter clusters on the
 west edge, and candidates and AHB-Lite leave on the south edge.
 
 * West column, north half: lane 0. Its two tables are stacked at the west
-  edge with their read ports facing a channel of rows between them, and its
-  logic sits between the tables and the notch.
+  edge with their read faces looking into a channel of rows between them,
+  where the capture registers sit. The lane's logic fills the column between
+  the tables and the notch.
 * West column, south half: lane 1, laid out the same way.
-* Inner corner: both cluster finders and the mask, beside their pin rows.
+* Inner corner: the strip pin registers, the mask and both finders, in a
+  band of rows under the notch's south edge and at the top of the column.
 * South-east arm: the four delay SRAMs in two rows, the upper row mirrored
-  so that all four read faces look into one channel, where the list capture
-  registers sit. A channel between them and lane 1 holds the delay-line
-  control and the configuration.
+  so that all four read faces look into one channel, and the upper row's
+  write faces look up into the finders' band.
 * South edge: candidates under the lanes, the clocks and resets at the
-  centre, AHB-Lite east of them under the delay SRAMs, where the slave and
-  its port buffers find room, and the test ports spread along the rest.
-  Packed beside the lane 1 column, the AHB pins' buffers filled its foot to
-  nearly every site (r04).
+  centre, AHB-Lite east of them under the delay SRAMs, and the test ports
+  spread along the rest.
+
+The tables are mirrored east to west (MY, and R180 for the upper table of
+each lane), so that the read-address face (``addr1``, ``csb1``) looks at
+the calorimeter pins on the west edge and the port-0 control face at the
+logic column, where the configuration logic sits.
 
 Every face of these SRAMs carries pins, so no macro is flush with the
 core's edge or with another macro. Halos are 10 um. Read-data pins are
 limited to 27.6 fF, so every ``dout`` face gets a band of rows within about
-40 um, where the capture registers sit. Faces with only a few control pins
-face a routing channel of at least 30 um. The bands at the west, north and
-east edges and the gap between the two delay-SRAM columns are 30 um,
-including the halo, because every micron taken from them widens the lane
-columns (r04).
+40 um, where the capture registers sit.
 
-**Outline size.** Cells must fill 45% of the area left by the macros, their
-halos and the notch. The eight macros with 10 um halos take 2.06 mm2. At
-the plan's estimate of 0.38 mm2 of cells that area is 0.84 mm2, and the L is
-about 2.9 mm2. The floorplan script sizes the outline from the synthesized
-cell area. The RTL of commit 818909b gives the figures below with the flow
-of commit 82507cf (bands of 30.5 um). Run r05 had bands of 30.0 um and an
-outline of 1942.58 x 2007.36 um.
+**Channels.** Both lanes' logic sits in the column east of the tables, and
+the trials of r07 showed that this column is what runs out of tracks first:
+every micron given to a band or channel elsewhere made the overflow worse,
+and every micron given back to the column made it better. So the channels
+are sized to the nets that must cross them and no wider. A channel of
+height h carries about h / 0.68 met3 tracks and, with a quarter of met1 lost
+to the rails, 0.75 h / 0.34 met1 tracks, or about 3.7 horizontal tracks per
+micron, halos included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets along it
+     - height
+     - horizontal tracks
+   * - tables' read channel, per lane
+     - 64 captured data bits, 18 calorimeter bits, 9 read-address bits
+     - 50 um
+     - about 185
+   * - table channel, between the lanes
+     - two tables' port-0 faces: 32 write-data bits, 2 x 32 read-back bits,
+       mask and address bits, about 110 in all
+     - 50 um
+     - about 185
+   * - delay SRAMs' read channel
+     - 128 captured list bits and the shared list register's 128 outputs
+     - 120 um, of which 20 um in the middle is a placement blockage
+     - about 440
+   * - front band, under the notch
+     - 131 strip row 0 and framing bits, the mask and finder logic, the
+       upper delay SRAMs' write data (2 x 46 pins)
+     - 115 um
+     - about 425
+   * - south band, west band, north band
+     - pins of one face each
+     - 38, 30.5 and 30.5 um
+     - 140, 110 and 110
+
+The south band is 38 um because the SRAMs' top edges are snapped down to
+0.8 um above a multiple of 6.9 um, which can take up to 6.9 um from the band
+under them, and a face must keep 30 um of channel. The middle of the delay
+read channel is blocked for placement, since lane cells spilled into it and
+crowded its mouth at the column (r07, candidates f and g).
+
+**Outline size.** The outline is sized from the synthesized cell area so
+that cells fill a set share of the area left by the macros, their halos
+and the notch. The requirement is 45%. At 45% the best arrangement of r07
+still overflowed global routing by 36,266 tracks before scan, repair and
+the trees, and at 38% the same arrangement came to 1,801 (r07, candidate
+g). The flow therefore starts at 38%, and the 45% requirement stays open in
+``signoff/pending``. With the RTL of commit 818909b that gives the figures
+below.
 
 .. list-table::
    :header-rows: 1
@@ -352,16 +398,19 @@ outline of 1942.58 x 2007.36 um.
    * - item
      - value
    * - die, L polygon
-     - 1941.66 x 2010.08 um bounding box (3.903 mm2), 2.894 mm2
+     - 2035.96 x 1895.84 um bounding box (3.860 mm2), L 3.038 mm2
    * - notch
-     - 1000.04 x 1009.12 um
+     - 1000.04 x 821.44 um
    * - macros with halos
      - 2.062 mm2
    * - area left for cells
-     - 0.788 mm2, 45.0% used at the floorplan
+     - 0.933 mm2, 38.0% used at the floorplan
+   * - lane column
+     - 301 um wide
 
-Scan flops, repair buffers and taps raise the cell share to 58% after
-placement, which leaves room for the clock tree and hold buffers.
+The bounding box stays within the die-area goal of 3.903 mm2. The notch is
+21% of the bounding box, down from 26% at r06, since the south-east arm
+grew by the finders' band.
 
 Power grid
 ----------

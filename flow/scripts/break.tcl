@@ -21,7 +21,7 @@ set table [lindex [lsort $tables] 0]
 set inst [$block findInst $table]
 set origin [$inst getLocation]
 $inst setPlacementStatus PLACED
-$inst setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R0"}]
+$inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} [$inst getOrient]]
 $inst setLocation {*}$origin
 $inst setPlacementStatus FIRM
 puts "moved cand0_valid to the west edge, turned $table to [$inst getOrient]"

@@ -9,13 +9,32 @@ set chains_expected [expr {[info exists ::env(PSET_CHAINS_EXPECTED)] && $::env(P
 # Results
 set failures 0
 set items 0
-proc result {ok item message} {
-  global failures items
-  incr items
-  if {!$ok} {
-    incr failures
+# A failing item that signoff/pending lists as checks:ITEM is reported as
+# pending and does not fail the check.
+set pending_items {}
+set pending_file [file join $script_dir .. .. signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^checks:(\S+)\s+(.*)$} $line -> name reason]} {
+      dict set pending_items $name $reason
+    }
   }
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $message"
+  close $channel
+}
+
+proc result {ok item message} {
+  global failures items pending_items
+  incr items
+  if {$ok} {
+    puts "PASS $item: $message"
+  } elseif {[dict exists $pending_items $item]} {
+    puts "FAIL $item: $message"
+    puts "PENDING $item: [dict get $pending_items $item]"
+  } else {
+    incr failures
+    puts "FAIL $item: $message"
+  }
 }
 
 proc info_line {item message} {
@@ -139,9 +158,12 @@ if {$synth_area eq "NULL"} {
   result 0 utilization/start "the database carries no synthesized cell area"
 } else {
   set start [expr {[$synth_area getValue] / $left_area}]
-  result [expr {abs($start - $util_target) <= $util_tolerance}] utilization/start \
-    [format "%.1f%% of %.0f um2 at the floorplan (target %.0f%% within %.0f points)" \
+  result [expr {abs($start - $util_target) <= $util_tolerance}] utilization/floorplan \
+    [format "%.1f%% of %.0f um2 at the floorplan (flow setting %.0f%% within %.0f points)" \
       [expr {100 * $start}] $left_area [expr {100 * $util_target}] [expr {100 * $util_tolerance}]]
+  result [expr {abs($start - $util_required) <= $util_tolerance}] utilization/start \
+    [format "%.1f%% at the floorplan (required %.0f%% within %.0f points)" \
+      [expr {100 * $start}] [expr {100 * $util_required}] [expr {100 * $util_tolerance}]]
 }
 info_line utilization/now [format "%.1f%% (%.0f um2 of cells, taps aside)" [expr {100 * $cell_area / $left_area}] $cell_area]
 

@@ -55,13 +55,13 @@ proc snap_up {value step} {
 
 set row_height 2.72
 set site_width 0.46
-set column_height [expr {$south_band + 4 * $table_h + 2 * $read_channel + $table_channel + $edge_band}]
+set column_height [expr {$south_band + 4 * $table_h + 2 * $read_channel + $table_channel + $north_band}]
 set core_height [snap_up $column_height $row_height]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 # The south-east arm holds the delay SRAMs in two rows around their read
 # channel, with a band for the strip rows under the notch.
-set arm_height [expr {$south_band + 2 * $delay_h + $read_channel + $south_band}]
+set arm_height [expr {$south_band + 2 * $delay_h + $delay_channel + $front_band}]
 set notch_y [expr {$core_margin_y + [snap_up $arm_height $row_height]}]
 set notch_height [expr {$die_height - $notch_y}]
 
@@ -124,14 +124,17 @@ proc place_sram {inst x y orient} {
 }
 
 # West column, from the south: lane 1 then lane 0. The lower table of a lane
-# keeps its read face (north) up, the upper one is mirrored to face it.
-set table_x [expr {$core_x0 + $edge_band}]
+# has its read face (north) up, and the upper one is turned to face it. Both
+# are mirrored east to west, so that the read-address face (addr1, csb1)
+# looks at the calorimeter pins on the west edge and the port-0 control face
+# at the logic column, where the configuration logic sits.
+set table_x [expr {$core_x0 + $west_band}]
 set y [expr {$core_y0 + $south_band}]
 foreach tables [list $lane1_tables $lane0_tables] {
   lassign $tables lower upper
-  place_sram $lower $table_x $y R0
+  place_sram $lower $table_x $y MY
   set y [expr {$y + $table_h + $read_channel}]
-  place_sram $upper $table_x $y MX
+  place_sram $upper $table_x $y R180
   set y [expr {$y + $table_h + $table_channel}]
 }
 set column_right [expr {$table_x + $table_w + $macro_halo}]
@@ -140,7 +143,7 @@ set column_right [expr {$table_x + $table_w + $macro_halo}]
 set delay_right_x [expr {$core_x1 - $edge_band - $delay_w}]
 set delay_left_x [expr {$delay_right_x - $delay_gap - $delay_w}]
 set delay_lower_y [expr {$core_y0 + $south_band}]
-set delay_upper_y [expr {$delay_lower_y + $delay_h + $read_channel}]
+set delay_upper_y [expr {$delay_lower_y + $delay_h + $delay_channel}]
 lassign $delay_srams first second third fourth
 place_sram $first $delay_left_x $delay_lower_y R0
 place_sram $second $delay_right_x $delay_lower_y R0
@@ -159,6 +162,15 @@ foreach {left right} [list $first $second $third $fourth] {
     [expr {[$left_box yMin] - [to_dbu $macro_halo]}] [expr {[$right_box xMin] - [to_dbu $macro_halo]}] \
     [expr {[$left_box yMax] + [to_dbu $macro_halo]}]
 }
+
+# The delay SRAMs' read channel carries the cluster lists out to both lanes.
+# Only a band of rows at each read face stays open for the capture
+# registers, and the middle of the channel is kept for routing, since lane
+# cells spilled into it and crowded its mouth at the logic column.
+set lower_top [expr {[[$first getBBox] yMax] + [to_dbu [expr {$macro_halo + $capture_band}]]}]
+set upper_bottom [expr {[[$third getBBox] yMin] - [to_dbu [expr {$macro_halo + $capture_band}]]}]
+set list_channel_blockage [odb::dbBlockage_create $block [expr {[[$first getBBox] xMin] - [to_dbu $macro_halo]}] \
+  $lower_top [expr {[[$second getBBox] xMax] + [to_dbu $macro_halo]}] $upper_bottom]
 
 set middle_channel [expr {$delay_left_x - $macro_halo - $column_right}]
 puts [format "channel between lane 1 and the delay SRAMs %.1f um, lane 0 logic column %.1f um" \
@@ -291,5 +303,19 @@ puts "scan flops: $scan_flops"
 # Taps, clear of the macro halos
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows under the list channel's blockage keep no cells, and taps left
+# there fail the detailed placer's row check (DPL-0033).
+set blocked [$list_channel_blockage getBBox]
+set removed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]] && [$box xMin] < [$blocked xMax] && \
+      [$box xMax] > [$blocked xMin] && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "$removed taps removed under the list channel's blockage"
 
 write_db $::env(PSET_OUT)

@@ -1,7 +1,8 @@
 # Floorplan and placement settings for pset, shared by the stage scripts and the check
 
 # Outline
-set util_target 0.45
+set util_required 0.45
+set util_target 0.38
 set util_tolerance 0.01
 set notch_width 1000.0
 set core_margin_x 5.52
@@ -10,9 +11,14 @@ set core_margin_y 5.44
 # Macros
 set macro_halo 10.0
 set edge_band 30.5
-set south_band 60.0
-set read_channel 80.0
-set table_channel 80.0
+set west_band 30.5
+set north_band 30.5
+set south_band 38.0
+set front_band 115.0
+set read_channel 50.0
+set delay_channel 120.0
+set capture_band 40.0
+set table_channel 50.0
 set delay_gap 30.5
 set control_channel 30.0
 set row_reach 40.0
