@@ -239,7 +239,7 @@ endef
 .PHONY: design-checks check-scan check-scan-broken check-reset check-reset-broken \
 	check-clock check-clock-broken check-trunk check-trunk-broken
 
-design-checks: check-scan check-scan-broken check-reset check-reset-broken \
+design-checks: check-scan check-scan-broken check-reset check-reset-broken check-mutants check-mutants-broken \
 	check-clock check-clock-broken check-trunk check-trunk-broken
 
 $(CHECKS_OUT)/scan/pset.v: FORCE
@@ -312,3 +312,4 @@ clean:
 	rm -rf $(OUT) $(MACROS) $(ORFS_WORK)
 
 FORCE:
+include checks/mutants.mk
