@@ -313,3 +313,4 @@ clean:
 
 FORCE:
 include checks/mutants.mk
+include flow/handoff.mk

@@ -108,3 +108,12 @@ reason = "the held address and write data stay stable from before the request ri
 scheme = "qualified"
 from = ["u_cdc.fabric_read_data"]
 reason = "the held read data stays stable while the acknowledge is high; the fabric takes it only under the synchronized acknowledge"
+
+# Views handed to the chip, committed and compared with those of the rebuilt block (make handoff)
+[[rebuilt]]
+committed = "views/pset.lef"
+built = "build/pset/handoff/pset.lef"
+
+[[rebuilt]]
+committed = "views/pset_ss_100C_1v60.lib"
+built = "build/pset/handoff/pset_ss_100C_1v60.lib"

@@ -1,0 +1,469 @@
+Gypsum-PSET chip integration
+============================
+
+The trigger ASIC places ``pset`` four times, once per preshower module. Each
+copy is the same hard block: an L-shaped outline with the link receiver's
+notch in the north-east corner, eight SRAM macros inside, two clocks
+(``clk_core`` at 12.475 ns and ``clk_fabric`` at 20 ns) and a supply grid
+that ends on met5. Nothing is shared between the copies inside the block, so
+every copy needs its own clocks, resets, AHB-Lite slave select and scan
+connections.
+
+Fixed facts of the floorplan and the interface are given where they belong.
+Figures that depend on the routed database are kept in two tables,
+`Routed figures`_ and `Open items`_, with the run that each comes from, so
+that we only have to renew those tables after the next routed pass. They
+are from run r06 now.
+The block is **not signed off**, since r06 is a dirty route, and the items
+under `Open items`_ are still to be closed.
+
+Outline
+-------
+
+Coordinates are in microns, with the origin at the south-west corner of the
+block as it sits in R0. The outline has been fixed since the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - coordinates
+   * - bounding box (the LEF ``SIZE``)
+     - 1941.66 x 2010.08, 3.903 mm2
+   * - L polygon
+     - (0, 0), (0, 2010.08), (941.62, 2010.08), (941.62, 1000.96),
+       (1941.66, 1000.96), (1941.66, 0), 2.894 mm2
+   * - notch
+     - (941.62, 1000.96) to (1941.66, 2010.08), 1000.04 x 1009.12
+   * - core
+     - (5.52, 5.44) to (1936.14, 2004.64), less the notch grown by the core
+       margin from (936.10, 995.52)
+   * - routing obstructions in the database
+     - every layer from li1 to met5 over the notch
+
+The LEF abstract is the bounding box, obstructed on every layer from li1 to
+met5 over the whole box. The notch is therefore closed to the top's placer
+and router, even though it is not part of the block. The link receiver that
+fills it has to be placed with that overlap allowed (see `Open items`_).
+
+Pins
+----
+
+Every signal pin sits on the outline with its centre on a routing track.
+Pins on the horizontal edges are met2 (0.14 x 0.49), and pins on the vertical
+edges are met3 (0.8 x 0.3). The strip, calorimeter and AHB-Lite pins are
+packed at 2.76 um (met2) and 2.72 um (met3), while the candidates and the
+test ports are spread along their part of the edge. The spans give the first
+and last pin centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 30
+
+   * - edge
+     - ports
+     - layer
+     - span
+   * - south, y = 0
+     - ``cand1_valid``, ``cand1_word[31:0]``
+     - met2
+     - x 25.53 to 357.19
+   * - south
+     - ``cand0_valid``, ``cand0_word[31:0]``
+     - met2
+     - x 367.31 to 698.97
+   * - south
+     - ``rst_core_n``, ``clk_core``, ``clk_fabric``, ``rst_fabric_n``
+     - met2
+     - x 968.99, 974.51, 979.57, 985.09
+   * - south
+     - AHB-Lite inputs, then ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata[31:0]``
+     - met2
+     - x 1001.65 to 1266.61
+   * - south
+     - ``scan_enable``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - met2
+     - x 1299.27 to 1898.19
+   * - west, x = 0
+     - ``calo1_valid``, ``calo1_position[8:0]``, ``calo1_energy[7:0]``
+     - met3
+     - y 494.02 to 540.26
+   * - west
+     - ``calo0_valid``, ``calo0_position[8:0]``, ``calo0_energy[7:0]``
+     - met3
+     - y 1487.50 to 1533.74
+   * - notch south, y = 1000.96
+     - ``bx_start``, ``strip_valid``, ``strip_plane``, ``strip_hits[127:0]``
+     - met2
+     - x 947.37 to 1305.71
+   * - notch west, x = 941.62
+     - ``strip_hits[255:128]``
+     - met3
+     - y 1006.74 to 1352.18
+
+The calorimeter pins of each lane sit in the read channel between that
+lane's two tables, and the strip pins within 400 um of the notch's inner
+corner, where the link receiver's outputs are expected. The supply pins are
+described under `Power`_.
+
+Clocks
+------
+
+Both clocks enter on the south edge at the centre, ``clk_core`` at
+x = 974.51 and ``clk_fabric`` at x = 979.57. Each pin drives a clkbuf_16
+beside it, which drives the long wire to its tree's root.
+
+``clk_core`` reaches every core register, the clock gates of the lanes and
+the mask, and both ports of all eight SRAMs. Its trunk is meant to run on
+met4 and met5 at double width and spacing, which r06 does not achieve yet.
+``clk_fabric`` has its own small tree near the AHB-Lite slave, with the
+registers of the fabric domain (141 in r06) as its only sinks. The two clocks are asynchronous, and the block's only crossings are
+its handshake synchronizers, so the top needs no relation between them.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. At the top, the registers that exchange
+data with a copy should therefore be clocked at that copy's mean arrival,
+and the spread of the port registers around it is the skew to allow for on
+those paths. Both figures are in `Routed figures`_ for each corner. In r06
+the spread of ``clk_core`` is more than twice the 0.5 ns that the
+specification allows, so we would not balance the top against it yet. For
+static timing the Liberty model carries the insertion delay of each clock
+pin as its minimum and maximum clock tree path.
+
+Resets
+------
+
+``rst_core_n`` is asynchronous. The core domain enters reset as soon as the
+pin falls and leaves it at the second rising edge of ``clk_core`` after the
+pin rises. A core reset alone empties both lanes and the delay line, holds
+``cand0_valid`` and ``cand1_valid`` low, returns every core register to its
+reset value and leaves the fabric domain running. The tables are undefined
+afterwards, and ``CONTROL`` resets to 0, so both lanes stay disabled until
+software has reloaded their tables and enabled them again. The first
+crossing is the first ``bx_start`` registered after the reset ends, and
+delay-line entries from before the reset are delivered as empty lists.
+
+AHB-Lite transfers end with ERROR while the core is in reset and until the
+fabric side has seen it leave reset, which takes up to six ``clk_fabric``
+cycles after the core's release. The first access that the block takes after
+a core reset is therefore a transfer that starts at most six ``clk_fabric``
+cycles (120 ns) after the second ``clk_core`` edge that follows the rise of
+``rst_core_n``.
+
+``rst_fabric_n`` follows the AHB-Lite rule for HRESETn and drives the fabric
+domain without a synchronizer, so its release must meet the recovery and
+removal checks from the 9 ns input budget. A fabric reset alone returns the
+slave to idle and leaves the core running, with its configuration and
+tables unchanged. It may be shorter than a ``clk_fabric`` cycle. The slave
+accepts a transfer in the first cycle after the release but starts its
+access only from the fifth ``clk_fabric`` edge after it, by which time the
+core has finished or dropped any access that the reset interrupted.
+
+The full rules, including transfers that meet a reset, are in
+"Gypsum-PSET interface", section Resets, and in "Gypsum-PSET design plan",
+section Configuration crossing.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The grid has met1 rails,
+met4 straps at a pitch of 27.14 um and met5 straps at 27.2 um, and none of
+it enters the notch. Over each SRAM, the met5 straps that cross it tie the
+macro's ``vccd1`` and ``vssd1`` supply pins. The block's supply pins are the
+met5 straps themselves, horizontal and 1.6 um wide, alternating between the
+nets every 13.6 um, from x = 5.52 to 1936.14 below the notch and to 940.02
+above it. ``VDD`` has 73 straps, the first at y = 31.84, and ``VSS`` has 74,
+the first at y = 18.24. The met4 straps are not pins, and the abstract's
+obstruction covers them.
+
+The supply can therefore be reached only on met5. A top-level met5 strap
+over the block must lie on one of the block's straps of the same net, or it
+will short to the other net.
+
+The IR figure of r06 feeds each rail over all of its met5 pin shapes with an
+ideal supply, which is the best case. It says little until the real bump or
+pad positions are known and given to sign-off as sources. The budget is 3%
+of 1.8 V (54 mV) per rail for this level.
+
+Port budgets
+------------
+
+Budgets are given against the mean clock arrival at the block's port
+registers (see `Clocks`_). An input budget is the latest arrival of the data
+after that edge, and the data must be held until the edge itself (a minimum
+of 0). An output budget is the time that the outside needs after the block's
+data, so the block's data must arrive by the period less the budget. The
+block is timed with a sky130_fd_sc_hd__buf_2 driving every input and 20 fF
+on every output, so the top must drive the inputs at least that strongly and
+load the outputs with no more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (max)
+     - output (max)
+   * - ``strip_hits``, ``strip_valid``, ``strip_plane``, ``bx_start``
+     - ``clk_core``
+     - 4.4 ns
+     -
+   * - ``calo0_*``, ``calo1_*``
+     - ``clk_core``
+     - 6.2 ns
+     -
+   * - ``cand0_*``, ``cand1_*``
+     - ``clk_core``
+     -
+     - 5.6 ns
+   * - AHB-Lite inputs and ``rst_fabric_n``
+     - ``clk_fabric``
+     - 9.0 ns
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``clk_fabric``
+     -
+     - 9.0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 6.2 ns in func, 20 ns in shift
+     - 6.2 ns in func, 20 ns in shift
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_fabric``
+     - 6.2 ns in func, 20 ns in shift
+     - 6.2 ns in func, 20 ns in shift
+
+``rst_core_n`` has no budget. Its spread to the synchronizer is bounded to
+10 ns and it has no hold check. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` are not read. The functional ports keep their budgets in
+the shift mode, because the scan flops' data checks stay live under
+``scan_enable``.
+
+In r06 every port path meets its budget at ss and at ff except the hold of
+the calorimeter inputs at ff (see `Routed figures`_). The AHB-Lite slave
+decodes the address phase straight into its registered ``ahb_hreadyout``
+and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
+block after the 9 ns input budget. The top's AHB-Lite fabric must therefore
+deliver the address phase within those 9 ns.
+
+Scan
+----
+
+Every flop is a scan flop, in 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 hold the core domain's flops and shift on
+``clk_core``, chain 15 holds the fabric domain's flops and shifts on
+``clk_fabric``. No chain crosses a domain, so none has a lockup latch, and
+no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (r06)
+   * - 0 to 14
+     - ``clk_core``
+     - 326 or 327 flops each
+   * - 15
+     - ``clk_fabric``
+     - 141 flops
+
+Shift needs ``scan_enable`` and ``test_mode`` both at 1, with both clocks at
+40 ns and the scan ports timed at half that period. ``test_mode`` bypasses
+the core reset synchronizer, so that the tester drives the core reset from
+``rst_core_n`` directly. The clock gates are sdlclkp cells whose test enable
+is ``scan_enable``, so every gated register shifts. In functional operation
+both pins must be held at 0.
+
+Views
+-----
+
+``make handoff`` builds the views from the final routed database into the
+hand-off folder (``build/pset/handoff``) and checks them. The LEF must match
+the netlist's ports and the DEF's pins, close the notch on li1 to met5 and
+carry the supplies on met4 or met5 only. OpenSTA must read the model, with
+arcs on every port and the insertion delay on both clock pins. The GDS must
+hold the eight SRAM layouts, and each SDC must read back into exactly the
+constraints of the flow's own files. ``make handoff-check-broken`` shows
+each of these checks failing on a copy that is wrong on purpose. The LEF and
+the Liberty model are also committed under ``views/``, and every whole
+sign-off run compares them with the ones just rebuilt. ``make
+handoff-views`` copies a checked pair there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - contents
+     - corner and derates
+   * - ``pset.gds``
+     - the routed layout with the kit's cells and the eight SRAM layouts
+       merged in
+     -
+   * - ``pset.lef``
+     - OpenROAD's abstract, the bounding box obstructed on li1 to met5, the
+       signal pins on their edges, ``VDD`` and ``VSS`` on met5
+     -
+   * - ``pset_ss_100C_1v60.lib``
+     - timing model of the functional mode, with setup and hold on the
+       inputs, clock-to-output on the outputs and the clock pins' insertion
+       delay
+     - ss, 1.60 V, 100 C, max RC. Late derates of 1.113 on cells (5% OCV and
+       6% aging), 1.05 on nets and 1.166 on the SRAMs, early 0.95 and 0.90
+       on the SRAMs
+   * - ``pset.v``, ``pset_pg.v``
+     - the final netlist, without and with supply pins
+     -
+   * - ``pset_ss_100C_1v60.spef``, ``pset_tt_025C_1v80.spef``,
+       ``pset_ff_n40C_1v95.spef``
+     - parasitics from OpenROAD's extractor with the kit's max, nominal and
+       min rules and the kit's nominal via resistances, as sign-off extracts
+     - ss with max RC, tt with nominal and ff with min
+   * - ``pset_func.sdc``, ``pset_shift.sdc``
+     - each mode's constraints with the shared files inlined and each port
+       budget's reference register written out
+     - the derates above, as constraints
+   * - ``clock_trunk.rpt``
+     - the trunk-layer report of ``make check-trunk``
+     -
+
+OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it
+builds the model. The flow therefore writes the underated model and shifts
+each arc by what the derates change in the same figure of the same session:
+the port's slack for setup and hold, the output's arrival for
+clock-to-output, and the clock latency for the tree paths. The model is
+written from the SDC without its port driver, since the top's own drivers
+would otherwise be counted twice. It has no arcs on ``scan_enable`` and
+``test_mode``, which the functional mode holds at 0, or on the unread AHB-Lite
+inputs, and ``rst_core_n`` has a setup arc only.
+
+For hold at the top, and for the shift mode, the top should time the copies
+flat, with ``pset.v`` and the SPEF of each corner for each instance. The
+model holds only the late clock-to-output of each output, so it cannot show
+hold at the block's outputs.
+
+Routed figures
+--------------
+
+Every figure below comes from run r06 ("r06: routed pass and the whole
+sign-off run"), which took the frozen RTL through the flow of commit 1494346
+to a dirty route, and from its whole sign-off run, unless its source says
+otherwise. "Hand-off" marks figures read from r06's database with the
+hand-off model or SDC, one corner in a session (the port slacks with
+``report_checks`` from and to each group of ports). Figures that rest on the SRAMs'
+typical-only Liberty views are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - figure
+     - value
+     - source
+   * - ``clk_core`` mean arrival at the port registers
+     - 4.783 ns at ss, 2.598 ns at tt, 1.667 ns at ff
+     - r06 sign-off
+   * - ``clk_core`` port-register skew (limit 0.5 ns)
+     - 1.204 ns at ss, 0.665 ns at tt, 0.432 ns at ff
+     - r06 sign-off
+   * - ``clk_fabric`` mean arrival at the port registers
+     - 1.572 ns at ss, 0.891 ns at tt, 0.604 ns at ff
+     - r06 sign-off
+   * - ``clk_fabric`` port-register skew (limit 0.6 ns)
+     - 0.072 ns at ss
+     - r06 sign-off
+   * - insertion delay in the model, rising edge, ss with derates
+     - ``clk_core`` 3.043 to 6.463 ns, ``clk_fabric`` 1.298 to 1.643 ns
+     - hand-off model
+   * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
+       3.5 ns at the latest)
+     - 3.427 ns (an SRAM clock pin, estimate), 6.018 ns, mean 4.776 ns
+     - r06, ``make check-clock``, with the platform's extraction rules
+   * - clock-pin slew at tt (limit 150 ps)
+     - 725 ps, 500 of 5,033 pins over
+     - r06 sign-off
+   * - clock trunk on met4 and met5 (limit 95%)
+     - 57.2% of 120,705 um
+     - r06, ``make check-trunk``
+   * - setup at ss, func
+     - -9.428 ns on internal paths, 879 of 10,650 endpoints
+     - r06 sign-off
+   * - hold
+     - -0.067 ns at ss, -0.076 ns at tt, -0.046 ns at ff
+     - r06 sign-off
+   * - worst input setup slack at ss
+     - strip +3.746 ns, calorimeter +2.286 ns, AHB-Lite +1.734 ns,
+       ``scan_in`` +2.282 ns
+     - hand-off SDC
+   * - worst output setup slack at ss
+     - candidates +1.783 ns, AHB-Lite +7.990 ns, ``scan_out`` +0.905 ns
+     - hand-off SDC
+   * - worst input hold slack at ff
+     - strip +0.001 ns, calorimeter -0.017 ns, AHB-Lite +0.368 ns,
+       ``scan_in`` +0.058 ns
+     - hand-off SDC
+   * - worst output hold slack at ff
+     - candidates +0.273 ns, AHB-Lite +0.240 ns, ``scan_out`` +0.414 ns
+     - hand-off SDC
+   * - power, workload at tt
+     - 136.1 mW, 110.1 mW of it in the SRAMs (estimate)
+     - r06 sign-off
+   * - static IR drop per rail, fed over every met5 pin shape
+     - 0.072% (1.29 mV) on ``VDD`` and on ``VSS`` (estimate)
+     - r06 sign-off
+   * - cells, flops
+     - 65,977 placed cells, 5,033 flops
+     - r06 sign-off
+
+Timing through the SRAMs' read ports rests on the same typical views, with
+the 10% typical-view derate times the aging derate, and is an estimate too.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - figure and state
+   * - routing
+     - 142,457 overflowing tracks in global routing, 2,485,550 router
+       markers after two detailed-routing iterations and 623 mm of signal
+       wire on met5 (2,003 nets above met4), in r06's dirty route
+   * - DRC, LVS and antennas
+     - 28 rules broken, 1,072 shorts, 1,907 nets over the antenna ratio
+       (r06)
+   * - setup, hold and recovery inside the block
+     - setup -9.43 ns at ss, hold -0.076 ns at tt, recovery -0.56 ns at ss
+       (r06)
+   * - calorimeter input hold at ff
+     - -0.017 ns against a hold budget of 0 ns (r06)
+   * - clock trees
+     - insertion 6.018 ns against 3.5 ns, port-register skew 1.20 ns
+       against 0.5 ns, clock-pin slew 725 ps against 150 ps, trunk on
+       met4 and met5 57.2% against 95% (r06)
+   * - slew and capacitance
+     - 4,216 pins over 0.9 ns and 202 over their capacitance limit at ss
+       (r06)
+   * - notch in the abstract
+     - The abstract obstructs the notch on every layer, so neither the link
+       receiver nor the 259 strip nets on the notch's edges can use it in
+       the top's tools. The strip pins can be reached only from inside the
+       notch. How the link receiver joins them is to be settled with the
+       chip floorplan.
+   * - supply pins
+     - on met5 only, so the top's grid must match the block's met5 tracks
+       (27.2 um) over the block
+   * - IR drop
+     - 0.072% with every met5 strap as a source (r06, estimate). The bump or
+       pad positions are needed for a meaningful figure.
+   * - timing model
+     - functional mode at ss only, late clock-to-output only, supplies
+       written as plain input pins without ``pg_pin`` groups. No tt, ff or
+       shift-mode model is built.
+   * - SRAM views
+     - every SRAM figure is an estimate until the kit ships slow and fast
+       views of the macros
