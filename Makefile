@@ -38,7 +38,7 @@ OPENROAD := PSET_MACROS=$(abspath $(MACROS)) NUM_CORES=$(NUM_CORES) \
 # build/ may be a link to a folder that does not exist yet.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: all synth floorplan gplace scan place cts route gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture routed-picture congestion-picture clean FORCE
+.PHONY: all synth floorplan gplace scan place cts route eco gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture routed-picture congestion-picture clean FORCE
 all: place
 
 # Continuous integration: sign-off's function checks on the RTL, the flow
@@ -59,7 +59,8 @@ gplace: $(OUT)/gplaced.odb
 scan: $(OUT)/scanned.odb
 place: $(OUT)/placed.odb
 cts: $(OUT)/cts.odb
-route: $(FINAL)/6_final.odb
+route: $(FINAL)/5_2_route.odb
+eco: $(FINAL)/6_final.odb
 
 ci-flow: gplace
 	$(MAKE) --no-print-directory check CHECK_DB=$(OUT)/gplaced.odb
@@ -157,10 +158,18 @@ export PSET_ROUTE_OVERFLOW PSET_ROUTE_ITERATIONS
 $(OUT)/route.stamp: $(OUT)/cts.odb FORCE
 	$(call stamp,$(OUT)/cts.odb $(COMMON_TCL) flow/scripts/route.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ROUTE_OVERFLOW) $(PSET_ROUTE_ITERATIONS))
 
-$(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/route.stamp
+$(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 	@mkdir -p $(FINAL)
-	PSET_IN=$(OUT)/cts.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
+	PSET_IN=$(OUT)/cts.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Routed ECO: repair on extracted parasitics, antennas, fill
+$(OUT)/eco.stamp: $(FINAL)/5_2_route.odb FORCE
+	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) flow/scripts/eco.tcl $(CONSTRAINTS) $(SRAM_VIEWS))
+
+$(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/eco.stamp
+	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
+		$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Clock and routing reports
 clock-report: $(OUT)/cts.odb
@@ -312,5 +321,5 @@ clean:
 	rm -rf $(OUT) $(MACROS) $(ORFS_WORK)
 
 FORCE:
-include checks/mutants.mk
 include flow/handoff.mk
+include checks/mutants.mk

@@ -96,3 +96,84 @@ proc macros_reached {pattern depth} {
 proc compare_names {a b} {
   return [string compare [$a getName] [$b getName]]
 }
+
+# Routing obstructions on met5 over every gcell row, apart from the spans
+# that the met5 guides of nets under the given rule cover
+proc met5_keep_out {rule} {
+  set block [ord::get_db_block]
+  set met5 [[ord::get_db_tech] findLayer met5]
+  set open_boxes {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne $rule} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq $met5} {
+        set box [$guide getBox]
+        lappend open_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set grid_ys [[$block getGCellGrid] getGridY]
+  lappend grid_ys [[$block getDieArea] yMax]
+  set die_x0 [[$block getDieArea] xMin]
+  set die_x1 [[$block getDieArea] xMax]
+  set obstructions {}
+  for {set row 0} {$row < [llength $grid_ys] - 1} {incr row} {
+    set y0 [lindex $grid_ys $row]
+    set y1 [lindex $grid_ys [expr {$row + 1}]]
+    if {$y1 <= $y0} {
+      continue
+    }
+    set spans {}
+    foreach box $open_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 < $y1 && $by1 > $y0} {
+        lappend spans [list $bx0 $bx1]
+      }
+    }
+    set x $die_x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span sx0 sx1
+      if {$sx0 > $x} {
+        lappend obstructions [odb::dbObstruction_create $block $met5 $x $y0 $sx0 $y1]
+      }
+      set x [expr {max($x, $sx1)}]
+    }
+    if {$x < $die_x1} {
+      lappend obstructions [odb::dbObstruction_create $block $met5 $x $y0 $die_x1 $y1]
+    }
+  }
+  puts "met5 open over [llength $open_boxes] trunk guides, [llength $obstructions] obstructions elsewhere"
+  return $obstructions
+}
+
+# Global-route capacity, shared by routing and the routed ECO
+# Vertical tracks run short in the columns beside the tables, so only met1
+# and met2, which also carry the pin access, keep an adjustment. The notch
+# gets no capacity at all, because its obstructions still left the global
+# router a few tracks there. The region stays a few gcells clear of the
+# strip pins on the notch edges.
+proc global_route_setup {} {
+  set block [ord::get_db_block]
+  set_global_routing_layer_adjustment met1 0.15
+  set_global_routing_layer_adjustment met2 0.05
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.0
+
+  set die [$block getDieArea]
+  set notch_x [$die xMax]
+  set notch_y [$die yMax]
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+      set notch_x [$point getX]
+      set notch_y [$point getY]
+    }
+  }
+  set notch_region [list [expr {[to_um $notch_x] + 15}] [expr {[to_um $notch_y] + 15}] [to_um [$die xMax]] [to_um [$die yMax]]]
+  foreach layer {met1 met2 met3 met4 met5} {
+    set_global_routing_region_adjustment $notch_region -layer $layer -adjustment 1.0
+  }
+}

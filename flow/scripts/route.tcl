@@ -14,31 +14,7 @@ file mkdir $reports
 set start [clock seconds]
 
 # Global route
-# Vertical tracks run short in the columns beside the tables, so only met1
-# and met2, which also carry the pin access, keep an adjustment. The notch
-# gets no capacity at all, because its obstructions still left the global
-# router a few tracks there.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.05
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-
-set die [$block getDieArea]
-set notch_x [$die xMax]
-set notch_y [$die yMax]
-set points [[$block getDieAreaPolygon] getPoints]
-for {set i 0} {$i < [$points size]} {incr i} {
-  set point [$points get $i]
-  if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
-    set notch_x [$point getX]
-    set notch_y [$point getY]
-  }
-}
-# The region stays a few gcells clear of the strip pins on the notch edges.
-set notch_region [list [expr {[to_um $notch_x] + 15}] [expr {[to_um $notch_y] + 15}] [to_um [$die xMax]] [to_um [$die yMax]]]
-foreach layer {met1 met2 met3 met4 met5} {
-  set_global_routing_region_adjustment $notch_region -layer $layer -adjustment 1.0
-}
+global_route_setup
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set congestion_report [file join $reports congestion.rpt]
@@ -114,14 +90,22 @@ if {$antenna_repair} {
   puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
 }
 
+# Signal keep-out on met5
+# The detailed router takes one layer range for every net, and the trunks'
+# guides on met5 need met5 in it (DRT-0155). Given that range, it also drew
+# signal wire on met5 (623 mm in r06), so met5 is obstructed wherever no
+# trunk guide lies, for the detailed route only.
+set keep_outs [met5_keep_out $trunk_rule]
+
 # Detailed route
 set route_start [clock seconds]
-# The trunks' guides use met5, which the detailed router rejects (DRT-0155)
-# unless met5 is in the signal range. Signal guides stay on met1 to met4.
 set_routing_layers -signal met1-met5 -clock $trunk_layers
 detailed_route -output_drc [file join $reports route_drc.rpt] \
   -droute_end_iter $route_iterations -verbose 1
 puts "detailed route took [expr {[clock seconds] - $route_start}] s"
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
 check_antennas -report_file [file join $reports antenna.rpt]
 
 # Fill and supplies

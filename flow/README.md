@@ -10,7 +10,8 @@ The block is synthesised in OpenROAD-flow-scripts and then taken through our own
 | `scan` | `scripts/scan.tcl` | `build/pset/scanned.odb` |
 | `place` | `scripts/place.tcl` | `build/pset/placed.odb`, timing reports in `build/pset/reports/` |
 | `cts` | `scripts/cts.tcl` | `build/pset/cts.odb` |
-| `route` | `scripts/route.tcl` | `build/pset/final/6_final.odb` and `6_final.def`, global route in `build/pset/final/5_1_grt.odb` |
+| `route` | `scripts/route.tcl` | `build/pset/final/5_2_route.odb`, global route in `build/pset/final/5_1_grt.odb` |
+| `eco` | `scripts/eco.tcl` | `build/pset/final/6_final.odb` and `6_final.def` |
 | `gds` | KLayout with `scripts/pin_drawing.py` | `build/pset/final/6_final.gds` |
 | `check` | `scripts/check.tcl` | pass or fail per item, on `CHECK_DB` (default `placed.odb`) |
 | `check-broken` | `scripts/break.tcl`, then the check | passes only if the check rejects a broken copy |
@@ -22,17 +23,20 @@ Before synthesis the Makefile writes run-time copies of the SRAM views into `bui
 
 ## Floorplan
 
-The die is an L polygon, with a notch of about 1,000 x 1,000 um in the north-east corner. The outline is sized from the synthesised cell area, so that cells take 45% of the core that is left once the notch and the SRAMs with their 10 um halos are taken out. The column height follows from the four lane tables stacked on the west edge, the notch height from the delay SRAMs in the south-east arm, and the width from the area. With the first full RTL (354,447 um2 of cells) that gives these figures.
+The die is an L polygon, with the link receiver's notch in the north-east corner. The outline is sized from the synthesised cell area, so that cells take a set share (`util_target`) of the core that is left once the notch and the SRAMs with their 10 um halos are taken out. The requirement is 45%, which does not route (r07), so the flow starts at 38% and the project check lists the miss as pending. The column height follows from the four lane tables stacked on the west edge with their channels, the notch height from the delay SRAMs and the finders' band in the south-east arm, and the width from the area. With the frozen RTL that gives these figures.
 
 | item | value |
 |---|---|
-| die | 1937.98 x 2018.24 um, L area 2.894 mm2 |
-| notch | 1000.04 x 1017.28 um, inner corner at (937.94, 1000.96) |
+| die | 2035.96 x 1895.84 um (3.860 mm2), L area 3.038 mm2 |
+| notch | 1000.04 x 821.44 um, inner corner at (1035.92, 1074.40) |
 | SRAMs with halos | 2.062 mm2 |
-| area left for cells | 0.788 mm2 |
-| utilization at the floorplan | 45.0% |
+| area left for cells | 0.933 mm2 |
+| utilization at the floorplan | 38.0% |
+| lane column | 301 um wide |
 
-The SRAMs are found by data flow rather than by name. The tables that `calo0_position` reaches are lane 0's and go in the north half of the west column, and `calo1_position`'s go in the south half. The four 1 kB SRAMs that the strip map reaches form the delay line in the south-east arm. In each pair the lower SRAM keeps R0 and the upper one is mirrored (MX), so their read faces (`dout1`, `clk1`) look into one channel of rows. The calorimeter pins sit on the west edge in their lane's read channel. Strip row 0 and the framing inputs enter on the notch's south edge and row 1 on its west edge, all within 400 um of the inner corner.
+The bands and channels are set in `scripts/settings.tcl` and derived in `doc/plan.rst`: 38 um at the south edge, 30.5 um at the west and north edges, 50 um for the tables' read channels and the channel between the lanes, 120 um for the delay SRAMs' read channel and 115 um for the finders' band under the notch. The middle of the delay read channel is a placement blockage, with a 40 um band of rows left at each read face, and the taps under it are removed.
+
+The SRAMs are found by data flow rather than by name. The tables that `calo0_position` reaches are lane 0's and go in the north half of the west column, and `calo1_position`'s go in the south half. The tables are mirrored east to west (MY below, R180 above), so that in each pair their read faces (`dout1`, `clk1`) look into one channel of rows and their read-address faces look at the calorimeter pins on the west edge. The four 1 kB SRAMs that the strip map reaches form the delay line in the south-east arm, the lower row in R0 and the upper row mirrored (MX), with all four read faces in one channel. The calorimeter pins sit on the west edge in their lane's read channel. Strip row 0 and the framing inputs enter on the notch's south edge and row 1 on its west edge, all within 400 um of the inner corner.
 
 The power grid has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um, and none of it enters the notch. The SRAMs' vccd1 and vssd1 rings are joined to the met5 straps that cross them.
 
@@ -97,6 +101,12 @@ Global routing does not converge on this floorplan, and the route stage stops th
 Most of the overflow is not in the open core. Of the 34,000 overflowing tracks that the 30-round report lists, 9,500 lie in the notch and 18,300 over SRAMs, whose obstructions cover met1 to met4, and another 3,300 within 30 um of an SRAM. Only 3,000 lie in the rows between. The router cannot pass the traffic between the lanes, the delay line and the strip corner through the channels that the macros leave, so it crosses the macros and the notch instead, and its rounds of rip-up grew the wire length from 5.0 m to 6.6 m without reducing the overflow. A trial floorplan at a 36% target (the core 98 um wider, everything else unchanged) still left 61,000 overflowing tracks after five rounds, at an average usage of 55%, so area alone does not cure it. The channels need room for routing: soft placement blockages over the channel mouths before global placement, as the placer fills the channels with logic, more room at the notch's inner corner, and wider gaps where the tables and the delay SRAMs face each other.
 
 Detailed routing starts only from a global route without overflow, unless `PSET_ROUTE_OVERFLOW=allow` is given. It then goes on with overflow, capped at `PSET_ROUTE_ITERATIONS` iterations and without antenna repair, which gave the dirty routed database of r06. The script gives the trunk nets their rule, repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30`), routes, places filler cells and runs `global_connect`. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
+
+The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 over every gcell that no trunk guide covers, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`).
+
+## Routed ECO
+
+`scripts/eco.tcl` repairs the routed database on its own extracted parasitics. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked, so that only the cells that repair adds or resizes move. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. Each net whose cells were added, resized or moved loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. Antennas are then checked and repaired, with a detailed route after each round, up to three rounds. Fillers and the supply connections close the stage, which reports slack and electrical violations before and after on fresh extractions.
 
 ## GDS
 
