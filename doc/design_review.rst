@@ -183,3 +183,95 @@ gained a directed test.
        request until it sees the flag clear.
      - Bench run ``test=short_core_reset``: the case's timing, then the
        reset swept against the write.
+
+Floorplan review
+----------------
+
+The floorplan of r07 (candidate h) was read against the requirements and
+the plan by a reviewer given only those two documents, before its first
+routed pass (r08). The findings and what covers each are below. R17 to R22
+are open, and their failing cases are the checks named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - The flow starts at 38% of the free area, where the requirement is
+       45%, and the 1,801 tracks of overflow that justified it were
+       measured before scan, repair and the trees.
+     - serious
+     - Open. The project check reports 38% against 45% and passes only
+       while ``signoff/pending`` lists it. The overflow after the trees is
+       measured in r08.
+     - ``make check`` (item ``utilization/start``), r08 global route after
+       the trees.
+   * - R18
+     - The notch shrank from 1.009 mm2 at the freeze outline to 0.821 mm2
+       (1000.04 x 821.44 um), while the link receiver that fills it has a
+       size that the chip fixes. Neither document gives that size.
+     - serious
+     - Open. The notch size has to come from the chip floorplan, and the
+       outline must then be set from it.
+     - The project check (item ``outline/notch``, 800 to 1,200 um a side)
+       passes; the chip floorplan's own check on the LEF notch is not run.
+   * - R19
+     - Lane 0's list bits, candidate word and configuration traffic run
+       400 to 1,400 um down through lane 1's column to the delay read
+       channel's mouth and the south edge. The channel table counts none
+       of it.
+     - serious
+     - Open.
+     - r08 global route (overflow in the column at the mouth's height),
+       setup at ss from the list registers and to ``cand0_*``.
+   * - R20
+     - The lower delay SRAMs keep R0, so their write faces look down into
+       the 38 um south band, about 1,030 um from the finders, and these 92
+       nets are in no channel.
+     - serious
+     - Open. The lower row can be mirrored so that its write faces look
+       into the read channel, or the rows split by finder.
+     - r08 global route (south band under the delay SRAMs), setup at ss
+       from the finders to ``din0`` and ``addr0`` of the lower row.
+   * - R21
+     - About 60% of each channel's tracks in the plan's count are met1,
+       which the capture flops and buffers also need for pin access, and
+       the 50 um table channels leave 25 um per face where the bands keep
+       30 um.
+     - moderate
+     - Open.
+     - r08 global route after the trees (read and table channels).
+   * - R22
+     - The trunk's path from the south-edge root to lane 0's north-west
+       flops (about 2.9 mm) and to the finders' band (about 2.1 mm) is not
+       worked out, with met4 over the SRAMs taken by their supplies.
+     - moderate
+     - Open, with the designed tree.
+     - ``make check-clock`` and ``make check-trunk``.
+   * - R23
+     - The row-1 finder has no place of its own: its pins are on the
+       notch's west edge, beside lane 0's column, and only row 0's 131 bits
+       are counted in the finders' band.
+     - moderate
+     - Open. r07's pictures show the row-1 finder at the top of lane 0's
+       column.
+     - r08 global route near the inner corner.
+   * - R24
+     - The IR limit of 3% is stated against 1.8 V, while the slow corner
+       runs at 1.60 V, and the plan names no supply entry for the figure.
+     - moderate
+     - Open, with the real supply positions.
+     - ``signoff`` ir, with ``power.sources`` set.
+   * - R25
+     - The placement blockage in the delay read channel is hard, so repair
+       buffers for the nets along the channel cannot sit in its middle.
+     - minor
+     - As designed: the blockage is 20 um tall, with 40 um bands of rows
+       at each read face.
+     - ``signoff`` electrical on r08.
+

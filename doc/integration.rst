@@ -9,19 +9,24 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-Fixed facts of the floorplan and the interface are given where they belong.
-Figures that depend on the routed database are kept in two tables,
-`Routed figures`_ and `Open items`_, with the run that each comes from, so
-that we only have to renew those tables after the next routed pass. They
-are from run r06 now.
-The block is **not signed off**, since r06 is a dirty route, and the items
-under `Open items`_ are still to be closed.
+The floorplan described here is that of run r08. The routed figures are
+still those of r06, which is a dirty route on the earlier outline. The block
+is **not signed off**, and the items under `Open items`_ are still to be
+closed.
 
 Outline
 -------
 
 Coordinates are in microns, with the origin at the south-west corner of the
-block as it sits in R0. The outline has been fixed since the RTL freeze.
+block as it sits in R0.
+
+The outline is sized so that cells fill 38% of the core that is left once
+the notch and the SRAMs with their halos are taken out. The requirement is
+45%, but the best 45% arrangement of the r07 trials still overflowed global
+routing by 36,266 tracks. The block therefore starts at 38%, and the 45%
+requirement stays open and is listed as pending in the sign-off
+("Gypsum-PSET design plan", section Floorplan). The bounding box stays
+within the die-area goal of 3.903 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +34,18 @@ block as it sits in R0. The outline has been fixed since the RTL freeze.
    * - item
      - coordinates
    * - bounding box (the LEF ``SIZE``)
-     - 1941.66 x 2010.08, 3.903 mm2
+     - 2035.96 x 1895.84, 3.860 mm2
    * - L polygon
-     - (0, 0), (0, 2010.08), (941.62, 2010.08), (941.62, 1000.96),
-       (1941.66, 1000.96), (1941.66, 0), 2.894 mm2
+     - (0, 0), (0, 1895.84), (1035.92, 1895.84), (1035.92, 1074.40),
+       (2035.96, 1074.40), (2035.96, 0), 3.038 mm2
    * - notch
-     - (941.62, 1000.96) to (1941.66, 2010.08), 1000.04 x 1009.12
+     - (1035.92, 1074.40) to (2035.96, 1895.84), 1000.04 x 821.44
    * - core
-     - (5.52, 5.44) to (1936.14, 2004.64), less the notch grown by the core
-       margin from (936.10, 995.52)
-   * - routing obstructions in the database
-     - every layer from li1 to met5 over the notch
+     - (5.52, 5.44) to (2030.44, 1890.40), less the notch grown by the core
+       margin from (1030.40, 1068.96)
+   * - obstructions in the database
+     - the wells and every routing and cut layer from li1 to met5 over the
+       notch
 
 The LEF abstract is the bounding box, obstructed on every layer from li1 to
 met5 over the whole box. The notch is therefore closed to the top's placer
@@ -75,32 +81,32 @@ and last pin centre.
    * - south
      - ``rst_core_n``, ``clk_core``, ``clk_fabric``, ``rst_fabric_n``
      - met2
-     - x 968.99, 974.51, 979.57, 985.09
+     - x 1015.45, 1020.97, 1026.95, 1032.47
    * - south
      - AHB-Lite inputs, then ``ahb_hreadyout``, ``ahb_hresp``,
        ``ahb_hrdata[31:0]``
      - met2
-     - x 1001.65 to 1266.61
+     - x 1048.57 to 1313.53
    * - south
      - ``scan_enable``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - met2
-     - x 1299.27 to 1898.19
+     - x 1346.19 to 1991.11
    * - west, x = 0
      - ``calo1_valid``, ``calo1_position[8:0]``, ``calo1_energy[7:0]``
      - met3
-     - y 494.02 to 540.26
+     - y 459.34 to 505.58
    * - west
      - ``calo0_valid``, ``calo0_position[8:0]``, ``calo0_energy[7:0]``
      - met3
-     - y 1487.50 to 1533.74
-   * - notch south, y = 1000.96
+     - y 1390.94 to 1437.18
+   * - notch south, y = 1074.40
      - ``bx_start``, ``strip_valid``, ``strip_plane``, ``strip_hits[127:0]``
      - met2
-     - x 947.37 to 1305.71
-   * - notch west, x = 941.62
+     - x 1041.67 to 1400.01
+   * - notch west, x = 1035.92
      - ``strip_hits[255:128]``
      - met3
-     - y 1006.74 to 1352.18
+     - y 1080.18 to 1425.62
 
 The calorimeter pins of each lane sit in the read channel between that
 lane's two tables, and the strip pins within 400 um of the notch's inner
@@ -111,15 +117,16 @@ Clocks
 ------
 
 Both clocks enter on the south edge at the centre, ``clk_core`` at
-x = 974.51 and ``clk_fabric`` at x = 979.57. Each pin drives a clkbuf_16
+x = 1020.97 and ``clk_fabric`` at x = 1026.95. Each pin drives a clkbuf_16
 beside it, which drives the long wire to its tree's root.
 
 ``clk_core`` reaches every core register, the clock gates of the lanes and
 the mask, and both ports of all eight SRAMs. Its trunk is meant to run on
 met4 and met5 at double width and spacing, which r06 does not achieve yet.
 ``clk_fabric`` has its own small tree near the AHB-Lite slave, with the
-registers of the fabric domain (141 in r06) as its only sinks. The two clocks are asynchronous, and the block's only crossings are
-its handshake synchronizers, so the top needs no relation between them.
+registers of the fabric domain (141 in r06) as its only sinks. The two
+clocks are asynchronous, and the block's only crossings are its handshake
+synchronizers, so the top needs no relation between them.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
@@ -172,10 +179,13 @@ met4 straps at a pitch of 27.14 um and met5 straps at 27.2 um, and none of
 it enters the notch. Over each SRAM, the met5 straps that cross it tie the
 macro's ``vccd1`` and ``vssd1`` supply pins. The block's supply pins are the
 met5 straps themselves, horizontal and 1.6 um wide, alternating between the
-nets every 13.6 um, from x = 5.52 to 1936.14 below the notch and to 940.02
-above it. ``VDD`` has 73 straps, the first at y = 31.84, and ``VSS`` has 74,
-the first at y = 18.24. The met4 straps are not pins, and the abstract's
-obstruction covers them.
+nets every 13.6 um, from x = 5.52 to 2030.44 below the notch and to 1034.32
+above it. ``VDD`` has 69 of these straps, the lowest from y = 31.84 to 33.44,
+and ``VSS`` has 69, the lowest from y = 18.24 to 19.84. ``VDD`` has one more
+met5 strap off this pitch, from y = 11.10 to 12.70, below the lowest ``VSS``
+strap. It runs in pieces from x = 5.52 to 2014.68, with a gap from 739.10 to
+981.76, and is a pin like the others. The met4 straps are not pins, and the
+abstract's obstruction covers them.
 
 The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
@@ -289,7 +299,9 @@ constraints of the flow's own files. ``make handoff-check-broken`` shows
 each of these checks failing on a copy that is wrong on purpose. The LEF and
 the Liberty model are also committed under ``views/``, and every whole
 sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there.
+handoff-views`` copies a checked pair there. The committed pair is still
+r06's, on the earlier outline (see `Routed figures`_), so it does not fit
+the floorplan above until the next routed pass renews it.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +362,12 @@ Routed figures
 Every figure below comes from run r06 ("r06: routed pass and the whole
 sign-off run"), which took the frozen RTL through the flow of commit 1494346
 to a dirty route, and from its whole sign-off run, unless its source says
-otherwise. "Hand-off" marks figures read from r06's database with the
-hand-off model or SDC, one corner in a session (the port slacks with
-``report_checks`` from and to each group of ports). Figures that rest on the SRAMs'
-typical-only Liberty views are marked as estimates.
+otherwise. r06 was routed on the earlier outline, sized for 45% utilization
+with a bounding box of 1941.66 x 2010.08 um, so these figures describe that
+floorplan and not the one above. "Hand-off" marks figures read from r06's
+database with the hand-off model or SDC, one corner in a session (the port
+slacks with ``report_checks`` from and to each group of ports). Figures that
+rest on the SRAMs' typical-only Liberty views are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +436,8 @@ the 10% typical-view derate times the aging derate, and is an estimate too.
 
 Open items
 ----------
+
+The figures in this table are those of r06.
 
 .. list-table::
    :header-rows: 1
