@@ -300,22 +300,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $scan_flops"
 
+# Rows under the list channel's blockage
+# The rows there are cut around it before the taps go in. Left whole, their
+# taps inside the blockage fail the detailed placer's row check (DPL-0033),
+# and without taps the sign-off's tap check counts them as untapped rows.
+set blocked [$list_channel_blockage getBBox]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$blocked yMax] || [$box yMax] <= [$blocked yMin] || \
+      [$box xMax] <= [$blocked xMin] || [$box xMin] >= [$blocked xMax]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x0 y
+  set x1 [expr {$x0 + [$row getSiteCount] * $site_width}]
+  odb::dbRow_destroy $row
+  incr cut
+  set left_sites [expr {([$blocked xMin] - $x0) / $site_width}]
+  set right_x [expr {$x0 + int(ceil(double([$blocked xMax] - $x0) / $site_width)) * $site_width}]
+  set right_sites [expr {($x1 - $right_x) / $site_width}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $left_sites $site_width
+  }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_sites $site_width
+  }
+}
+puts "$cut rows cut around the list channel's blockage"
+
 # Taps, clear of the macro halos
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The rows under the list channel's blockage keep no cells, and taps left
-# there fail the detailed placer's row check (DPL-0033).
-set blocked [$list_channel_blockage getBBox]
-set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]] && [$box xMin] < [$blocked xMax] && \
-      [$box xMax] > [$blocked xMin] && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "$removed taps removed under the list channel's blockage"
 
 write_db $::env(PSET_OUT)
