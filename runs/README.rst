@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r06). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r08). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -71,3 +71,21 @@ their figures with it.
      - 142,457 tracks
      - 2,485,550 router markers; 28 DRC rules broken
      - 523,000 at sign-off
+   * - r07 floorplan trials
+     - 818909b RTL, flow of b68aee7 with one setting changed at a time
+     - global route after global placement, 22 trials at 36 to 45%
+     - -11.664 to +0.216 at global route (router's estimate)
+     -
+     -
+     - 64,034 (r06 arrangement) to 36,266 (best) at 45%; 2,321 at 38% (h)
+     - not run
+     -
+   * - r08 routed pass and whole sign-off run
+     - 7b5f64e flow, 818909b RTL
+     - GDS from a dirty route (four detailed-route iterations), whole sign-off run in both modes
+     - +1.212 after placement; +0.476 after the trees; -2.107 at global route; -4.499 at sign-off (ss, func)
+     - 0 after placement and the trees; -66.9 at global route
+     - +0.108 after the trees; -0.270 at sign-off (ss)
+     - 8,719 tracks after the trees
+     - 47,243 router markers; 10,999 DRC markers, 20 rules
+     - 499,136 at sign-off

@@ -8,73 +8,73 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r06_routed.png)
+![pset after routing](runs/r08_routed.png)
 
-Run r06 after routing: an L outline with the link receiver's notch in the
-north-east, both lanes' tables stacked on the west side and the four
-delay-line SRAMs in the south-east arm. The route is a dirty one, with
-wires across the SRAMs and into the notch where the global router had no
-room left.
+Run r08 after routing: an L outline with the link receiver's notch in the
+north-east, both lanes' tables stacked on the west side with the lane
+logic in the column beside them, the four delay-line SRAMs in the
+south-east arm and the finders' band under the notch. The route is a dirty
+one, with shorts where the global router overflowed, but no wire enters the
+notch any more.
 
 ## Targets and results
 
-Figures come from run r06 unless a row says otherwise: the flow of commit
-1494346 on the RTL of commit 818909b, which is frozen, and the whole
-sign-off run on its database and GDS (records in `runs/`). Later commits
-change documents only. The block is **not signed off**. The whole run ends
-in SIGNOFF FAIL without the pending list and in SIGNOFF OPEN (23 passed,
-7 open) with it (`signoff/pending`), since every failing check and each of
-the project's own misses has a row there.
+Figures come from run r08 unless a row says otherwise: the flow of commit
+7b5f64e on the RTL of commit 818909b, which is frozen, and the whole
+sign-off run on its database and GDS (records in `runs/`). The block is
+**not signed off**. The whole run ends in SIGNOFF OPEN (23 passed, 7 open)
+with the pending list (`signoff/pending`), which has a row for every
+failing check and for each of the project's own misses.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -9.428 ns at sign-off, 879 of 10,650 endpoints (miss); +0.063 ns after placement; -1.793 ns after the tree | r06 |
-| hold at ss, tt and ff | >= 0 | -0.067, -0.076 and -0.046 ns at sign-off (miss) | r06 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r06, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r06, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r06, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | r06, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20 | r06, `signoff` mutants |
-| cells | about 35,000 (locked size 70,000) | 55,637 synthesized; 65,977 placed after the trees | r06 |
-| starting utilization | 45% | 45.0% | r06, project check |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r06, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 6.018 ns at the latest sink (miss) | r06, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 500 of 5,033 pins over, worst 725 ps (miss) | r06, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 57.2% (miss) | r06, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 142,457 tracks (miss) | r06 |
-| static IR drop per rail | <= 3% | 0.07% at 136.1 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r06, `signoff` ir |
-| DRC, LVS, antennas | clean | 28 DRC rules broken, 1,072 shorts, 1,907 antenna nets (miss) | r06 |
-| no control output unknown after reset (four-state) | none | none | r06, `make check-reset` |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -4.499 ns at sign-off, 394 of 10,650 endpoints (miss); +1.212 ns after placement; +0.476 ns after the trees | r08 |
+| hold at ss, tt and ff | >= 0 | -0.270, -0.265 and -0.185 ns at sign-off (miss) | r08 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r08, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r08, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r08, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | r08, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r08, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | `make check-mutants` |
+| cells | about 35,000 (locked size 70,000) | 55,637 synthesized | r08 |
+| starting utilization | 45% | 38.0% (miss, listed as pending: 45% does not route) | r07, r08, project check |
+| die area (bounding box) | <= 3.903 mm2 | 3.860 mm2 (2035.96 x 1895.84 um) | r08, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r08, `make check-scan` |
+| clock insertion delay, ss | <= 3.5 ns | 5.479 ns at the latest sink (miss) | r08, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 198 of 5,033 pins over, worst 1,141 ps (miss) | r08, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 1.10 ns (miss) | r08, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 42.5% of 90.1 mm (miss); 65 signal nets above met4 | r08, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 8,719 tracks after the trees (miss) | r08 |
+| static IR drop per rail | <= 3% | 0.071% at 133.3 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r08, `signoff` ir |
+| DRC, LVS, antennas | clean | 10,999 DRC markers in 20 rules, 940 shorts, 979 antenna nets (miss) | r08 |
+| no control output unknown after reset (four-state) | none | none | r08, `make check-reset` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`, R1 to R16), the full RTL, frozen at commit
-818909b (outline 1941.66 x 2010.08 um, 3.903 mm2, the L 2.894 mm2), the
-reference model and the self-checking testbench with its twelve runs, the
-constraints of both modes, the flow from synthesis to GDS, CI, and the
-first full pass (r06): a routed GDS, the whole sign-off run in both modes
-at all three corners with its figures in `runs/signoff.csv`, and every
-miss listed in `signoff/pending`.
+818909b, the reference model and the self-checking testbench with its
+twelve runs, the constraints of both modes, the flow from synthesis to GDS
+with a routed ECO stage, the hand-off views (`make handoff`, with the LEF
+abstract and the slow-corner model committed in `views/`), the integration
+notes (`doc/integration.rst`), the proofs of the three surviving mutants
+(`make check-mutants`), and CI.
 
-Open: closure. The route is dirty because the global router overflows at
-the 45% outline. Trials in r06 put the design far from a clean global route
-there (68,403 overflowing tracks before the trees with plain placement),
-and placement settings, seeded placement or a lighter netlist do not close
-the gap. A 38% outline cut that to 6,597, but the whole flow there still
-reached 62,892 after its placement, scan, repair and trees, and most of
-that came from routability-driven placement (46,717 with that mode alone,
-10,842 with timing-driven placement alone). The next steps are global
-placement without the routability mode and trees that need far fewer hold
-buffers, then an
-arrangement with less routing across the macros (the lower delay SRAMs'
-write faces first), less routing demand from the lanes' logic, or a
-decision on the 45% target by the owner of the requirements.
-The detailed router must also be kept off met5 for signals (623 mm there in
-r06), and the trees miss insertion delay, clock-pin slew and port skew
-before routing. `make signoff` runs every stage, the sign-off and the
-design checks, and stops at routing unless `PSET_ROUTE_OVERFLOW=allow` is
-given.
+Open: closure. The requirement of a 45% starting utilization does not
+route with this netlist: the floorplan trials of r07 got the best
+arrangement at 45% to 36,266 overflowing tracks before scan, repair and
+the trees, against 64,034 for r06's. The flow therefore starts at 38%
+(bounding box still within the die-area goal), which is listed as pending,
+and only arrangements of r06's topology have been tried. At 38% the global
+route still overflows after the trees (8,719 tracks in r08, in the tables'
+read channels and between the lanes), so r08 is a dirty route, and every
+routed figure above follows from that and from r06's trees, which miss
+insertion delay, clock-pin slew and port skew and bring 1,502 hold buffers.
+The review of the new floorplan (R17 to R25 in `doc/design_review.rst`) is
+open. Next: designed trees with fewer hold buffers, the lower delay SRAMs'
+write faces turned to the finders, lane 0's traffic kept out of lane 1's
+column, then a clean route, the ECO stage and the burn-down by class.
+Release 1.0 is not made, since closure has no final whole run.
 
 ## Tools
 
@@ -97,8 +97,9 @@ floorplan check, the four-state reset check on the synthesized netlist
 minutes on 4 threads on commit 1494346 while routing shared the machine,
 15 of them in the bench, coverage and mutant runs, which run in parallel.
 
-Other targets: `make place`, `make cts`, `make route`, `make gds`,
-`make signoff` (every stage, the whole sign-off and the design checks),
+Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
+`make handoff`, `make signoff` (every stage, the hand-off views, the whole
+sign-off and the design checks),
 `make design-checks`, `make picture`, `make routed-picture`, `make congestion-picture` and `make check`.
 
 ## Layout of the repository
@@ -109,7 +110,8 @@ Other targets: `make place`, `make cts`, `make route`, `make gds`,
 | `model/` | reference model, and quiet simulation models of the kit's SRAMs |
 | `tb/` | self-checking top-level testbench |
 | `flow/` | constraints by mode, ORFS synthesis settings and the OpenROAD stage scripts |
-| `checks/` | the project's own design checks (scan shift, reset, clock insertion, trunk layers) |
+| `checks/` | the project's own design checks (scan shift, reset, clock insertion, trunk layers, mutant proofs) |
+| `views/` | hand-off views generated from the routed database (LEF abstract, slow-corner Liberty model) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
