@@ -10,66 +10,6 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Clock gates
-# The netlist's sdlclkp_1 gates drive whole pipeline stages, and at the slow
-# corner they cost 0.8 ns of insertion delay. The strongest size halves that.
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gates 0
-foreach inst [$block getInsts] {
-  if {[regexp {__sdlclkp_[12]$} [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gates
-  }
-}
-puts "$gates clock gates upsized"
-
-# SRAM clock pins
-# The tree builder gives macros a branch of their own, which clocks them
-# early. Their pins are taken off the clock for the build, and each gets a
-# buffer of its own beside a leaf buffer of the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk0 clk1} && [$iterm getNet] ne "NULL"} {
-      if {[[$iterm getNet] getName] ne "clk_core"} {
-        error "SRAM clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on clk_core"
-      }
-      lappend sram_clock_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
-puts "[llength $sram_clock_pins] SRAM clock pins taken off for the tree"
-
-# Trees
-# The build runs against a clock slew limit of 0.24 ns at the slow corner,
-# aiming at 0.15 ns typical, with leaf clusters of 16 within 60 um. The SDC
-# is read again afterwards. The trunk rule is set at routing, since
-# non-default rules on the tree have stopped later repairs.
-set_max_transition -clock_path 0.24 [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
-  -apply_ndr none
-
-# The tree builder treats the clock gates as macros and delays them to the
-# register leaves, which leaves the gated registers a whole subtree late.
-# Its delay buffers are taken out again.
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match *delaybuf_* [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
-  }
-}
-if {[llength $delay_buffers]} {
-  remove_buffers {*}$delay_buffers
-}
-puts "[llength $delay_buffers] delay buffers removed"
-
 # Netlist walking
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -90,299 +30,654 @@ proc input_loads {net} {
   return $loads
 }
 
-proc is_clock_buffer {inst} {
-  return [string match *__clkbuf_* [[$inst getMaster] getName]]
-}
-
-# Whether a clock buffer's subtree reaches a clock gate
-proc feeds_gates {inst} {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [input_loads $net] {
-    set load [$iterm getInst]
-    if {[string match *dlclkp* [[$load getMaster] getName]] || ([is_clock_buffer $load] && [feeds_gates $load])} {
-      return 1
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return 0
+  return ""
 }
 
-# Root buffer of the gate branch
-# The branch that feeds the clock gates starts with a lone root buffer that
-# adds a stage and nothing else, so the port buffer added below drives the
-# first branch level itself. The roots below the gates stay: a gate driving
-# its branches directly reached 1.27 ns of slew at the slow corner.
-set root_buffers {}
-foreach iterm [input_loads [[$block findBTerm clk_core] getNet]] {
-  set inst [$iterm getInst]
-  if {[is_clock_buffer $inst] && [feeds_gates $inst]} {
-    lappend root_buffers $inst
+proc clock_input {inst} {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return [$inst findITerm CLK]
   }
+  return [$inst findITerm A]
 }
-foreach inst $root_buffers {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [input_loads $output_net] {
-    $iterm disconnect
-    $iterm connect $input_net
+
+proc is_gate {inst} {
+  return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+proc is_tree_cell {inst} {
+  return [expr {[regexp {^clk_(core|fabric)_} [$inst getName]] || [is_gate $inst]}]
+}
+
+# Source port through buffers
+proc source_port {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  return ""
 }
-puts "[llength $root_buffers] root buffers removed"
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Port buffers
-# The root buffers sit at the middle of their trees, and the port's buf_2
-# driver took 1.3 ns into that wire. A buffer at each clock pin takes it.
-foreach port {clk_core clk_fabric} {
-  set bterm [$block findBTerm $port]
-  lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] \
-    -location [list [to_um $x] [expr {[to_um $y] + 8}]] -buffer_name ${port}_port_buffer -net_name ${port}_root
-  set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
-  if {[llength $loads] != 1} {
-    error "$port still drives [llength $loads] cells after its port buffer"
+proc points_centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
   }
-  set root_net($port) [[[lindex $loads 0] findITerm X] getNet]
+  return [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
 }
 
-# Registers by branch: behind a clock gate or not
-proc clock_branch {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [list [[lindex [$net getBTerms] 0] getName] free]
+# Free site area in bins of 25 um
+# New cells go to bins that hold standard cells and have room, so that none
+# lands over a macro (the rows run under them), in the notch, or in a full
+# row from where legalization would push it far from its loads.
+set bin_size [to_dbu 25]
+set free_area [dict create]
+set used_bins [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set j [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin_size + 1) * $bin_size}]} {
+    set width [expr {min([$box xMax], ($x / $bin_size + 1) * $bin_size) - $x}]
+    dict incr free_area [list [expr {$x / $bin_size}] $j] [expr {$width * [$box dy]}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst isPlaced]} {
+    lassign [centre [$inst getBBox]] x y
+    set bin [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
+    if {[dict exists $free_area $bin]} {
+      dict incr free_area $bin [expr {-[[$inst getBBox] getDX] * [[$inst getBBox] getDY]}]
+      dict set used_bins $bin 1
     }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
+  }
+}
+
+# Nearest point in a bin with room
+proc free_point {point area} {
+  global free_area used_bins bin_size
+  lassign $point x y
+  set bx [expr {$x / $bin_size}]
+  set by [expr {$y / $bin_size}]
+  set best ""
+  for {set ring 0} {$best eq "" || $best_distance > ($ring - 1) * $bin_size} {incr ring} {
+    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+      for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+        if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $used_bins [list $i $j]] || \
+            [dict get $free_area [list $i $j]] < $area} {
+          continue
+        }
+        set cx [expr {min(max($x, $i * $bin_size), ($i + 1) * $bin_size - 1)}]
+        set cy [expr {min(max($y, $j * $bin_size), ($j + 1) * $bin_size - 1)}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $cx $cy]
+          set best_bin [list $i $j]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  dict incr free_area $best_bin [expr {-$area}]
+  return $best
+}
+
+# Row segments and taken sites
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [lsort -integer [dict keys $row_segments]] 0]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Sites for a new cell
+proc place_cell {inst point} {
+  global row_segments site_width row_height row_base taken
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [free_point $point [expr {$width * [$master getHeight]}]] x y
+  set target [expr {$x - $width / 2}]
+  set row [expr {($y - $row_base) / $row_height}]
+  set best ""
+  for {set step 0} {$step < 200} {incr step} {
+    set row_y [expr {$row_base + ($row + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $row_height}]
+    set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+    if {$best ne "" && $dy > $best_distance} {
+      break
+    }
+    if {![dict exists $row_segments $row_y]} {
+      continue
+    }
+    set blocked [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
+    foreach segment [dict get $row_segments $row_y] {
+      lassign $segment x_min x_max orient
+      set gap_start $x_min
+      foreach used [concat $blocked [list [list $x_max $x_max]]] {
+        set left [expr {$x_min + (($gap_start - $x_min + $site_width - 1) / $site_width) * $site_width}]
+        set right [expr {$x_min + ((min($x_max, [lindex $used 0]) - $width - $x_min) / $site_width) * $site_width}]
+        if {$right >= $left} {
+          set snapped [expr {$x_min + round(double($target - $x_min) / $site_width) * $site_width}]
+          set cx [expr {min(max($snapped, $left), $right)}]
+          set distance [expr {abs($cx - $target) + $dy}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $cx $row_y $orient]
+            set best_distance $distance
+          }
+        }
+        set gap_start [expr {max($gap_start, [lindex $used 1])}]
+      }
+    }
+  }
+  lassign $best cx row_y orient
+  $inst setOrient $orient
+  $inst setLocation $cx $row_y
+  $inst setPlacementStatus PLACED
+  dict lappend taken $row_y [list $cx [expr {$cx + $width}]]
+}
+
+# Netlist edits
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc new_cell {master_name name point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  place_cell $inst $point
+  return $inst
+}
+
+# Driver on a new net
+proc add_driver {master_name name loads point} {
+  set driver [new_cell $master_name $name $point]
+  set net [new_clock_net ${name}_clock]
+  [output_pin $driver] connect $net
+  move_loads $loads $net
+  return $driver
+}
+
+# Clock gate copies
+# A copy takes its scan enable from its registers' branch of the scan-enable
+# tree, which lies nearer than the gate's own.
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set gate_copies 0
+proc copy_gate {gate loads point} {
+  global gate_master gate_copies
+  incr gate_copies
+  set copy [new_cell $gate_master "[$gate getName]_$gate_copies" $point]
+  set scan_enable [[$gate findITerm SCE] getNet]
+  set port [source_port $scan_enable]
+  foreach load $loads {
+    set register_enable [[$load getInst] findITerm SCE]
+    if {$port ne "" && $register_enable ne "NULL" && [$register_enable getNet] ne "NULL" && \
+        [source_port [$register_enable getNet]] eq $port} {
+      set scan_enable [$register_enable getNet]
+      break
+    }
+  }
+  [$copy findITerm SCE] connect $scan_enable
+  [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+  set net [new_clock_net "[[[$gate findITerm GCLK] getNet] getName]_$gate_copies"]
+  [$copy findITerm GCLK] connect $net
+  move_loads $loads $net
+  return $copy
+}
+
+# Bisection of items {x y payload} at the median of the longer side, down
+# to parts of at most size items within span (um, half perimeter)
+proc bisect {items size span} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || [llength $items] <= $size && [to_um [expr {$width + $height}]] <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set parts [expr {max(2, int(ceil([llength $items] / double($size))))}]
+  set half [expr {max(1, [llength $items] * ($parts / 2) / $parts)}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect [lrange $sorted $half end] $size $span]]
+}
+
+proc pin_items {pins} {
+  return [lmap pin $pins { list {*}[centre [[$pin getInst] getBBox]] $pin }]
+}
+
+proc item_payloads {items} {
+  return [lmap item $items { lindex $item 2 }]
+}
+
+# Sinks of clk_core by group
+set core_net [[$block findBTerm clk_core] getNet]
+set groups [dict create]
+foreach iterm [input_loads $core_net] {
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    foreach load [input_loads [[$inst findITerm GCLK] getNet]] {
+      if {[is_gate [$load getInst]]} {
+        error "clock gate [[$load getInst] getName] behind another gate"
+      }
+      dict lappend groups [list gate [$inst getName]] $load
+    }
+  } elseif {[$inst isBlock]} {
+    dict lappend groups [list sram [$inst getName]/[[$iterm getMTerm] getName]] $iterm
+  } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    dict lappend groups free $iterm
+  } else {
+    error "clk_core drives [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# Leaf clusters
+# Each cluster gets a driver beside it, a copy of its clock gate or a clock
+# buffer, so that every sink sits one cell below a tap, gated or not. The
+# gate is about as strong as a clkbuf_4, so its clusters are smaller.
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set leaf_drivers {}
+set leaf_count 0
+dict for {group pins} $groups {
+  lassign $group kind name
+  switch $kind {
+    gate {
+      set gate [$block findInst $name]
+      set clusters [bisect [pin_items $pins] 8 100]
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      place_cell $gate [points_centre [lindex $clusters 0]]
+      [$gate findITerm CLK] disconnect
+      lappend leaf_drivers $gate
+      foreach cluster [lrange $clusters 1 end] {
+        lappend leaf_drivers [copy_gate $gate [item_payloads $cluster] [points_centre $cluster]]
+      }
+    }
+    sram {
+      incr leaf_count
+      lappend leaf_drivers [add_driver sky130_fd_sc_hd__clkbuf_4 clk_core_sram_$leaf_count $pins \
+        [centre [[lindex $pins 0] getBBox]]]
+    }
+    free {
+      foreach cluster [bisect [pin_items $pins] 12 100] {
+        incr leaf_count
+        lappend leaf_drivers [add_driver $leaf_master clk_core_leaf_$leaf_count [item_payloads $cluster] \
+          [points_centre $cluster]]
+      }
+    }
+  }
+}
+puts "[llength $leaf_drivers] leaf drivers, $gate_copies of them clock gate copies"
+
+# Regions
+# The core is halved across its longer side until no region is wider than
+# 300 um, an even number of times, since every halving puts an inverter on
+# the way to the taps.
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set core_width [expr {[$core xMax] - $core_x}]
+set core_height [expr {[$core yMax] - $core_y}]
+set columns 1
+set rows 1
+set splits 0
+while {$splits % 2 || [to_um [expr {max($core_width / $columns, $core_height / $rows)}]] > 300} {
+  if {$core_width / $columns >= $core_height / $rows} {
+    set columns [expr {2 * $columns}]
+  } else {
+    set rows [expr {2 * $rows}]
+  }
+  incr splits
+}
+puts [format "%d x %d regions of %.0f x %.0f um" $columns $rows \
+  [to_um [expr {$core_width / $columns}]] [to_um [expr {$core_height / $rows}]]]
+
+# Taps of up to 12 leaf drivers
+set region_drivers [dict create]
+foreach driver $leaf_drivers {
+  set point [centre [$driver getBBox]]
+  lassign $point x y
+  set i [expr {min($columns - 1, max(0, int(($x - $core_x) * $columns / $core_width)))}]
+  set j [expr {min($rows - 1, max(0, int(($y - $core_y) * $rows / $core_height)))}]
+  dict lappend region_drivers [list $i $j] [list {*}$point [clock_input $driver]]
+}
+set taps [dict create]
+set tap_count 0
+dict for {region items} $region_drivers {
+  foreach part [bisect $items 12 1e9] {
+    incr tap_count
+    dict lappend taps $region [add_driver sky130_fd_sc_hd__clkbuf_16 clk_core_tap_$tap_count \
+      [item_payloads $part] [points_centre $part]]
+  }
+}
+puts "$tap_count taps in [dict size $taps] regions"
+
+# Trunk
+# A binary H-tree of inverters over the regions: the node at the centre of
+# a rectangle drives the nodes of its halves, split across the longer side,
+# and the last nodes drive the taps. Every tap sits behind the same number
+# of inverters, one for each halving.
+set trunk_master sky130_fd_sc_hd__clkinv_16
+set trunk_count 0
+
+# Returns {input_pins point inverters} of the subtree over the regions
+# i0..i1-1, j0..j1-1, or {} if they hold no taps.
+proc build_trunk {i0 j0 i1 j1} {
+  global taps core_x core_y core_width core_height columns rows trunk_master trunk_count
+  set x0 [expr {$core_x + $i0 * $core_width / double($columns)}]
+  set x1 [expr {$core_x + $i1 * $core_width / double($columns)}]
+  set y0 [expr {$core_y + $j0 * $core_height / double($rows)}]
+  set y1 [expr {$core_y + $j1 * $core_height / double($rows)}]
+  set point [list [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]]
+  if {$i1 - $i0 == 1 && $j1 - $j0 == 1} {
+    if {![dict exists $taps [list $i0 $j0]]} {
       return {}
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match *dlclkp* $master]} {
-      set found [clock_branch [[$driver getInst] findITerm CLK]]
-      return [list [lindex $found 0] gated]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+    return [list [lmap tap [dict get $taps [list $i0 $j0]] { $tap findITerm A }] $point 0]
   }
-  return {}
-}
-
-set free_leaves {}
-set registers [dict create]
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
-    continue
+  set middle_i [expr {($i0 + $i1) / 2}]
+  set middle_j [expr {($j0 + $j1) / 2}]
+  # Over 1.5 mm a side, both halvings happen at once, and each quarter gets
+  # an inverter of its own beside the node to drive its 1 mm leg. Through
+  # a node that drove both legs of a halving, the south half of the L came
+  # 0.25 ns later than the north, whose other quarter is the notch.
+  set quarters [expr {$i1 - $i0 > 1 && $j1 - $j0 > 1 && [to_um [expr {min($x1 - $x0, $y1 - $y0)}]] > 1500}]
+  if {$quarters} {
+    set parts [list [list $i0 $j0 $middle_i $middle_j] [list $middle_i $j0 $i1 $middle_j] \
+      [list $i0 $middle_j $middle_i $j1] [list $middle_i $middle_j $i1 $j1]]
+  } elseif {$i1 - $i0 > 1 && ($x1 - $x0 >= $y1 - $y0 || $j1 - $j0 == 1)} {
+    set parts [list [list $i0 $j0 $middle_i $j1] [list $middle_i $j0 $i1 $j1]]
+  } else {
+    set parts [list [list $i0 $j0 $i1 $middle_j] [list $i0 $middle_j $i1 $j1]]
   }
-  lassign [clock_branch $clock_pin] port branch
-  dict lappend registers "$port $branch" [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-  if {$port eq "clk_core" && $branch eq "free"} {
-    set leaf [net_driver [$clock_pin getNet]]
-    set free_leaf_of([[$leaf getInst] getName]) $leaf
-  }
-}
-
-proc arrival_stats {pins} {
-  set values {}
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne ""} {
-      lappend values $value
+  set children {}
+  foreach part $parts {
+    set child [build_trunk {*}$part]
+    if {[llength $child]} {
+      lappend children [list $part {*}$child]
     }
   }
-  set values [lsort -real $values]
-  set count [llength $values]
-  if {!$count} {
-    return {0 0 0 0}
+  if {![llength $children]} {
+    return {}
   }
-  return [list $count [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end]]
-}
-
-proc report_branches {title} {
-  global registers sram_clock_pins
-  puts "$title (slow corner, rising edge, ns)"
-  foreach key [lsort [dict keys $registers]] {
-    puts [format "  %-18s %5d registers, min %.3f median %.3f max %.3f" $key {*}[arrival_stats [dict get $registers $key]]]
+  set depths [lsort -unique [lmap child $children { lindex $child 3 }]]
+  if {[llength $depths] != 1} {
+    error "uneven trunk below regions $i0 $j0 to $i1 $j1: $depths"
   }
-  set pins [lmap iterm $sram_clock_pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  puts [format "  %-18s %5d pins,      min %.3f median %.3f max %.3f" "SRAM clocks" {*}[arrival_stats $pins]]
-}
-
-# Balance
-# Gated registers sit a clock gate and a subtree deeper than free ones. The
-# free register tree gets clock buffers at its root to match.
-set ::clock_tree_built 1
-read_mode func
-estimate_parasitics -placement
-report_branches "clock arrivals after the build"
-
-set free_stats [arrival_stats [dict get $registers "clk_core free"]]
-set gated_stats [arrival_stats [dict get $registers "clk_core gated"]]
-set shortfall [expr {[lindex $gated_stats 2] - [lindex $free_stats 2]}]
-set stages [expr {int(floor($shortfall / 0.4 + 0.3))}]
-puts [format "free registers %.3f ns ahead of gated ones: %d balance stages" $shortfall $stages]
-if {$stages > 0} {
-  # The register tree's root is the load of the root net that free leaves reach.
-  set leaf [lindex [array names free_leaf_of] 0]
-  set iterm $free_leaf_of($leaf)
-  while {[[[$iterm getInst] findITerm A] getNet] ne $root_net(clk_core)} {
-    set iterm [net_driver [[[$iterm getInst] findITerm A] getNet]]
-  }
-  set head [[$iterm getInst] findITerm A]
-  lassign [centre [[$iterm getInst] getBBox]] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name clk_core_balance_$stage
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$root_net(clk_core) getName] -load_pins [list [get_pins "[[$head getInst] getName]/A"]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_out
-    set head [[net_driver [$head getNet]] getInst]
-    set head [$head findITerm A]
-  }
-}
-
-# SRAM clocks
-# Each SRAM clock pin gets a clock buffer beside it, fed from the same net as
-# the nearest free leaf buffer, so that it arrives with the registers.
-set leaf_points {}
-foreach name [array names free_leaf_of] {
-  set leaf_inst [$block findInst $name]
-  lappend leaf_points [list $leaf_inst {*}[centre [$leaf_inst getBBox]]]
-}
-set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set count 0
-foreach iterm $sram_clock_pins {
-  lassign [centre [$iterm getBBox]] x y
-  set best ""
-  set best_distance 1e12
-  foreach point $leaf_points {
-    lassign $point leaf_inst lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf_inst
-      set best_distance $distance
+  set name clk_core_node_${i0}_${j0}_${i1}_${j1}
+  incr trunk_count
+  set node [add_driver $trunk_master $name {} $point]
+  set node_net [[output_pin $node] getNet]
+  foreach child $children {
+    lassign $child part pins
+    if {$quarters} {
+      incr trunk_count
+      set leg [add_driver $trunk_master ${name}_[join $part _] $pins $point]
+      [$leg findITerm A] connect $node_net
+    } else {
+      foreach pin $pins {
+        $pin connect $node_net
+      }
     }
   }
-  set parent [[$best findITerm A] getNet]
-  incr count
-  set buffer [odb::dbInst_create $block $sram_buffer_master clk_core_sram_buffer_$count]
-  $buffer setLocation [expr {$x - [$sram_buffer_master getWidth] / 2}] [expr {$y - [$sram_buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_core_sram_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  puts [format "%s/%s from %s, beside %s (%.0f um)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$parent getName] [$best getName] [to_um $best_distance]]
+  return [list [list [$node findITerm A]] $point [expr {$depths + 1 + $quarters}]]
 }
+lassign [build_trunk 0 0 $columns $rows] top_pins top_point inverters
+puts "trunk: $trunk_count inverters, $inverters on the way to every tap"
 
-# Leaf splitting
-# Some tree levels drive 20 or more registers spread over their branch, and
-# their clock-pin slew at the typical corner came out near 0.5 ns. Such a
-# buffer is cloned: each copy takes a part of the registers and hangs on the
-# same input net, so the number of levels stays the same. The limit here is
-# at the slow corner, 0.20 ns for 0.15 ns typical.
-estimate_parasitics -placement
-set slow_slew_limit 0.20
-set crowded [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max_rise] > $slow_slew_limit} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict incr crowded [$net getName]
-  }
+# Port buffers
+# The clk_core port buffer drives the stem to the top node, about 1 mm from
+# the south edge's centre. A stem over 1.5 mm gets inverter pairs.
+set bterm [$block findBTerm clk_core]
+set port_point [centre [[lindex [$bterm getBPins] 0] getBBox]]
+set stem_length [to_um [expr {abs([lindex $top_point 0] - [lindex $port_point 0]) + \
+  abs([lindex $top_point 1] - [lindex $port_point 1])}]]
+set repeaters [expr {2 * int($stem_length / 1500)}]
+for {set repeater $repeaters} {$repeater > 0} {incr repeater -1} {
+  set fraction [expr {double($repeater) / ($repeaters + 1)}]
+  set point [lmap from $port_point to $top_point { expr {round($from + $fraction * ($to - $from))} }]
+  set top_pins [list [[add_driver $trunk_master clk_core_stem_$repeater $top_pins $point] findITerm A]]
 }
+set port_buffer [add_driver sky130_fd_sc_hd__clkbuf_16 clk_core_port_buffer $top_pins $port_point]
+[$port_buffer findITerm A] connect $core_net
+puts [format "stem %.0f um with %d inverters" $stem_length $repeaters]
 
-proc split_pins {pins parts} {
-  if {$parts <= 1} {
-    return [list $pins]
-  }
-  set xs {}
-  set ys {}
-  set keyed {}
-  foreach pin $pins {
-    lassign [centre [[$pin getInst] getBBox]] x y
-    lappend xs $x
-    lappend ys $y
-    lappend keyed [list $x $y $pin]
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 2 }]
-  set half [expr {[llength $sorted] / 2}]
-  set low [expr {$parts / 2}]
-  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $low] \
-    [split_pins [lrange $sorted $half end] [expr {$parts - $low}]]]
+# clk_fabric's port buffer drives the leaf buffers of its 141 registers
+# directly, which lie within 700 um of its pin beside the AHB slave.
+set fabric_net [[$block findBTerm clk_fabric] getNet]
+set fabric_pins [input_loads $fabric_net]
+set bterm [$block findBTerm clk_fabric]
+set fabric_buffer [add_driver sky130_fd_sc_hd__clkbuf_16 clk_fabric_port_buffer {} \
+  [centre [[lindex [$bterm getBPins] 0] getBBox]]]
+foreach cluster [bisect [pin_items $fabric_pins] 12 100] {
+  incr leaf_count
+  set driver [add_driver $leaf_master clk_fabric_leaf_$leaf_count [item_payloads $cluster] [points_centre $cluster]]
+  [$driver findITerm A] connect [[output_pin $fabric_buffer] getNet]
+  lappend leaf_drivers $driver
 }
+[$fabric_buffer findITerm A] connect $fabric_net
 
-set clones 0
-dict for {net_name count} $crowded {
-  set net [$block findNet $net_name]
-  set driver [net_driver $net]
-  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
-    continue
-  }
-  set original [$driver getInst]
-  set input_net [[$original findITerm A] getNet]
-  # A clock gate cannot take the copies' extra load.
-  set feeder [net_driver $input_net]
-  if {$feeder eq "" || ![is_clock_buffer [$feeder getInst]]} {
-    continue
-  }
-  set sinks [input_loads $net]
-  set parts [expr {min(4, max(2, ([llength $sinks] + 5) / 6))}]
-  set groups [split_pins $sinks $parts]
-  foreach group [lrange $groups 1 end] {
-    incr clones
-    set clone [odb::dbInst_create $block [$original getMaster] "[$original getName]_split_$clones"]
-    set clone_net [odb::dbNet_create $block "[$net getName]_split_$clones"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $input_net
-    [$clone findITerm X] connect $clone_net
-    set sx 0
-    set sy 0
-    foreach pin $group {
-      lassign [centre [[$pin getInst] getBBox]] x y
-      incr sx $x
-      incr sy $y
-      $pin disconnect
-      $pin connect $clone_net
+# Legalization around the tree
+# The rows are nearly full in the lanes: locked there alone, the tree's
+# cells could only be legalized up to 1 mm away. They are locked on their
+# sites instead, and the logic moves aside.
+proc legalize_around_tree {} {
+  global block
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [is_tree_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend tree $inst
     }
-    set count [llength $group]
-    $clone setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-    $clone setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement {1000 200}
+  foreach inst $tree {
+    $inst setPlacementStatus PLACED
   }
 }
-puts "[dict size $crowded] crowded clock nets, $clones buffer copies added"
-
-# Legalize the new buffers before timing is read from their places. The
-# copies land in crowded parts of the lanes, and the default search of 100
-# rows left a few registers without a site.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {1000 200}
-
-# Port budgets follow the tree once it is built
+legalize_around_tree
 set ::clock_tree_built 1
 read_mode func
-estimate_parasitics -placement
 
+# Registers that legalization moved over 100 um from their leaf driver go
+# to the nearest driver of their own clock with room (8 registers on a gate,
+# 12 on a buffer).
+proc rehang_far_registers {} {
+  global block
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      dict lappend drivers [[[$inst findITerm GATE] getNet] getName] $inst
+    } elseif {[regexp {^(clk_core|clk_fabric)_leaf_} [$inst getName] -> clock]} {
+      dict lappend drivers $clock $inst
+    }
+  }
+  set moved 0
+  dict for {clock cells} $drivers {
+    set room [dict create]
+    foreach driver $cells {
+      dict set room $driver [expr {([is_gate $driver] ? 8 : 12) - [llength [input_loads [[output_pin $driver] getNet]]]}]
+    }
+    foreach driver $cells {
+      lassign [centre [$driver getBBox]] driver_x driver_y
+      foreach load [input_loads [[output_pin $driver] getNet]] {
+        lassign [centre [[$load getInst] getBBox]] x y
+        set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best_distance <= [to_dbu 100]} {
+          continue
+        }
+        set best $driver
+        foreach other $cells {
+          lassign [centre [$other getBBox]] other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$distance < $best_distance && [dict get $room $other] > 0} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if {$best ne $driver} {
+          move_loads [list $load] [[output_pin $best] getNet]
+          dict incr room $best -1
+          dict incr room $driver
+          incr moved
+        }
+      }
+    }
+  }
+  puts "$moved registers moved to a nearer leaf driver"
+}
+rehang_far_registers
+
+# Clock-pin slew
+# A leaf driver or tap whose loads see more than 0.20 ns of slew at the
+# slow corner (for 0.15 ns at the typical one) is split in two on the same
+# input net.
+proc split_slow {drivers} {
+  global leaf_count
+  estimate_parasitics -placement
+  set count 0
+  foreach driver $drivers {
+    set loads [input_loads [[output_pin $driver] getNet]]
+    set worst 0.0
+    foreach load $loads {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= 0.20 || [llength $loads] < 2} {
+      continue
+    }
+    set part [lindex [bisect [pin_items $loads] [expr {([llength $loads] + 1) / 2}] 1e9] 1]
+    if {[is_gate $driver]} {
+      set copy [copy_gate $driver [item_payloads $part] [points_centre $part]]
+    } else {
+      incr leaf_count
+      set copy [add_driver [[$driver getMaster] getName] "[$driver getName]_$leaf_count" \
+        [item_payloads $part] [points_centre $part]]
+    }
+    [clock_input $copy] connect [[clock_input $driver] getNet]
+    incr count
+  }
+  return $count
+}
+puts "[split_slow $leaf_drivers] leaf drivers split for slew"
+puts "[split_slow [concat {*}[dict values $taps]]] taps split for slew"
+legalize_around_tree
+
+# Arrivals by kind of sink
 proc report_tree {title} {
-  report_branches $title
-  report_clock_latency -digits 3
+  global block
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} {
+        continue
+      }
+      set driver [[net_driver [$iterm getNet]] getInst]
+      set kind [expr {[$inst isBlock] ? "SRAM" : ([is_gate $driver] ? "gated" : "free")}]
+      if {[string match clk_fabric* [$driver getName]]} {
+        set kind clk_fabric
+      }
+      dict lappend arrivals $kind [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  puts "$title (slow corner, rising edge, ns)"
+  dict for {kind values} $arrivals {
+    set values [lsort -real $values]
+    puts [format "  %-10s %5d pins, min %.3f median %.3f max %.3f" $kind [llength $values] \
+      [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+  }
   report_clock_skew -digits 3
   report_worst_slack -max -digits 3
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
 }
+
+estimate_parasitics -placement
 report_tree "clock tree, before repair"
+
+# Placed cells and their masters
+proc placed_masters {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# A plain legalization pushed logic up to 200 um away to make room for
+# repair's cells, which undid the repair. The cells that were there before
+# are locked while the new and resized ones find sites, and only if that
+# fails does the rest of the logic move. The tree stays put either way.
+proc legalize_changes {before} {
+  global block
+  set tree {}
+  set logic {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || \
+        [dict get $before $name] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[is_tree_cell $inst]} {
+      lappend tree $inst
+    } else {
+      lappend logic $inst
+    }
+    $inst setPlacementStatus LOCKED
+  }
+  set failed [catch {detailed_placement -max_displacement {1000 200}}]
+  foreach inst $logic {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    detailed_placement -max_displacement {1000 200}
+  }
+  foreach inst $tree {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Repair
 # Hold is repaired at both corners with margin, since sign-off extracts
 # afresh and reads each corner alone.
+set before_repair [placed_masters]
 repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
@@ -397,20 +692,19 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_ports
 
 # Legalization
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {1000 200}
+legalize_changes $before_repair
 
-# The hold buffers crowd the lanes, and legalization moved some cells far
-# from their nets, which left minimum-size gates driving 0.15 pF at over
-# 4 ns of slew. Repair runs again on the legal placement, and its own
-# buffers are legalized in turn.
+# Repair runs again on the legal placement, and its own buffers are
+# legalized in turn.
 estimate_parasitics -placement
+set before_repair [placed_masters]
 unset_case_analysis $test_ports
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_ports
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-detailed_placement -max_displacement {1000 200}
+legalize_changes $before_repair
+rehang_far_registers
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -61,30 +61,29 @@ The scan_enable net gets its own buffer tree, since `repair_design` made no prog
 
 ## Clock trees
 
-`cts.tcl` builds both trees with `clock_tree_synthesis` and then corrects what the builder does with this netlist.
+`cts.tcl` builds the `clk_core` tree by hand, in three layers, and `clk_fabric`'s as one level of leaf buffers.
 
-- The 47 clock gates are upsized from sdlclkp_1 to sdlclkp_4, which halves their delay at the slow corner.
-- The builder treats the clock gates as macros and delays them to the register leaves with delay buffers, which left the gated registers a whole subtree (about 2 ns) late. Those buffers are removed, together with the lone root buffer of the branch that feeds the gates. The root buffers below the gates stay, since a gate driving its branches directly reached 1.27 ns of slew.
-- The SRAM clock pins are taken off `clk_core` during the build, since the builder would hang them on an early macro branch. Each pin then gets a clkbuf_8 of its own beside it, fed from the parent net of the nearest ungated leaf buffer, so that it arrives with the registers.
-- A clkbuf_16 at each clock pin drives the long wire to the tree's root. Without it the port's buf_2 driver took 1.3 ns.
-- The ungated register tree gets clock buffers at its root when the gated registers' median arrival is later by 0.4 ns or more.
-- Tree levels that drive many registers over their branch are cloned onto the same input net, with the registers split between the copies, to bring the clock-pin slew down.
+- Leaf clusters. The registers behind each clock gate are split into clusters of at most 8 within 100 um, and each cluster gets its own copy of the gate (`sdlclkp_4`) beside it, with the gate's enable and the test enable of its own branch of the scan-enable tree. The original gates keep their first cluster, and no gate is removed or bypassed. Free registers get a `clkbuf_8` per cluster of at most 12, and each SRAM clock pin a `clkbuf_4` of its own, so that every sink sits one cell below a tap.
+- Regions and taps. The core's bounding box is halved across its longer side, an even number of times, until no region is wider than 300 um, and a `clkbuf_16` tap drives up to 12 leaf drivers of its region.
+- Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
 
-The tree still misses two limits. The figures below come from `make clock-report` and from sessions with one corner loaded, as sign-off reads them, on placement parasitics.
+New cells go only to bins with free sites, and are locked there while the logic is legalized around them. Leaf drivers and taps whose loads see more than 0.20 ns of slew at the slow corner are split in two, and registers that legalization moved over 100 um from their driver are hung on the nearest driver of the same clock with room. The SDC is then read again with `::clock_tree_built` set, so that port budgets follow the tree, and setup and hold are repaired (hold at both corners with a margin of 0.12 ns). Legalization after repair locks the cells that were already placed, so that only new and resized ones move.
 
-| figure | value | limit |
+On r06's placement the stage gave these figures against the earlier stage (placement parasitics, slow corner unless stated).
+
+| figure | earlier stage | this stage |
 |---|---|---|
-| clock arrival at the slow corner, all clock pins | 1.62 to 4.94 ns, median 4.11 ns, 99% under 4.83 ns | 3.5 ns |
-| clock-pin slew at the typical corner | 184 of 5,091 pins over, worst 0.36 ns | 0.15 ns |
-| setup at ss_100C_1v60 | WNS -0.159 ns, TNS -0.274 ns | 0 |
-| hold at ss_100C_1v60 | WNS +0.256 ns | 0 |
-| hold at ff_n40C_1v95 | WNS -0.015 ns, TNS -0.039 ns | 0 |
+| insertion at the latest sink | 5.172 ns | 3.693 ns |
+| earliest to latest sink | 2.02 ns | 0.69 ns |
+| setup skew | 2.98 ns | 1.19 ns |
+| clock-pin slew at tt, worst and pins over 150 ps | 0.488 ns, 235 | 0.331 ns, 94 |
+| hold buffers | 1,404 | 408 |
+| setup WNS after the stage | -1.793 ns | -0.156 ns |
+| clock gates | 47 | 1,006 |
 
-The flow's own session loads both corners, and hold closes there with its 0.12 ns margin (worst +0.107 ns), yet the fast corner alone reads -0.015 ns. The SRAM clock pins arrive between 3.51 and 4.84 ns, within the registers' spread.
+The insertion limit of 3.5 ns is still missed from the south-edge root: the stem of about 1 mm costs 0.55 ns, and six inverters, the tap and the leaf driver take 0.3 to 0.5 ns each. With the pin at the notch's inner corner the same stage gave 3.347 ns.
 
-The depth is the problem: a gated register sits behind the port buffer, two or three levels of the gate branch, the gate and three levels of its own subtree, and each clkbuf_16 stage costs 0.4 to 0.7 ns at the slow corner.
-
-The SDC is then read again with `::clock_tree_built` set, so that port budgets follow the tree. Setup and hold are repaired (hold at both corners with a margin of 0.12 ns), followed by detailed placement. `scripts/clock_report.tcl` reports clock-pin slew and arrivals at one corner a session (`PSET_CORNER=typical` or `slow`).
+On the floorplan of f8cca89 (38%, placement of a scratch run with 7 threads) the stage reads 3.528 ns at the latest sink at the slow corner against 3.5 ns (`checks/clock_tree.tcl` on placement parasitics), 0.76 ns from the earliest to the latest sink, 412 hold buffers (1,502 with the earlier stage in r08), and setup and hold slack of +0.545 and +0.114 ns after its repair. It has not yet been through routing or sign-off. `scripts/clock_report.tcl` reports clock-pin slew and arrivals at one corner a session (`PSET_CORNER=typical` or `slow`).
 
 ## Routing
 
