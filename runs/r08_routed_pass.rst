@@ -170,13 +170,50 @@ latest sink against 3.5 ns, and the trunk check 42.5% of 90.1 mm of trunk
 wire on met4 and met5 against 95%, with all 193 trunk nets under their rule
 and 60.0 mm of trunk wire on met2. Each negative test failed as expected.
 
+After r08
+---------
+
+Commit ad3d3c5 replaces the tree stage (leaf clusters with their own gate
+copies, regional taps and an inverter H-tree trunk). A scratch run of the
+committed flow of that commit (floorplan of f8cca89, 7 threads, through the
+trees and global route only) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08 (earlier trees)
+     - scratch run, new trees
+   * - latest clock arrival at ss, placement parasitics
+     - 4.84 ns
+     - 3.528 ns
+   * - spread of the clock arrivals
+     - 1.86 ns
+     - 0.76 ns
+   * - hold buffers
+     - 1,502
+     - 412
+   * - setup and hold WNS after the tree stage
+     - +0.476, +0.108 ns
+     - +0.545, +0.114 ns
+   * - global route overflow after the trees
+     - 8,719 tracks
+     - 6,467 tracks
+   * - setup WNS at global route (router's estimate)
+     - -2.107 ns
+     - -0.515 ns
+
+The remaining overflow lies in lane 0's read channel, along the south band
+under the tables, in lane 1's read channel and at the finders' band. It is
+not routed yet.
+
 What follows
 ------------
 
 The floorplan still overflows after the trees, in the tables' read
 channels and between the lanes, and widening those channels takes the
-height from the lane column and made it worse (i38). The trees must shrink
-first: their spread brings 1,502 hold buffers and their leaves crowd the
-read channels. Then the lower delay SRAMs' write faces (R20) and lane 0's
-traffic through lane 1's column (R19) are the next arrangement changes.
-The ECO stage has not yet run on a clean route.
+height from the lane column and made it worse (i38). The new trees took a
+quarter of the overflow away. The lower delay SRAMs' write faces (R20) and
+lane 0's traffic through lane 1's column (R19) are the next arrangement
+changes, and the clock root at the notch's inner corner would bring the
+insertion within 3.5 ns. The ECO stage has not yet run on a clean route.

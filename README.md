@@ -71,9 +71,14 @@ read channels and between the lanes), so r08 is a dirty route, and every
 routed figure above follows from that and from r06's trees, which miss
 insertion delay, clock-pin slew and port skew and bring 1,502 hold buffers.
 The review of the new floorplan (R17 to R25 in `doc/design_review.rst`) is
-open. Next: designed trees with fewer hold buffers, the lower delay SRAMs'
-write faces turned to the finders, lane 0's traffic kept out of lane 1's
-column, then a clean route, the ECO stage and the burn-down by class.
+open. After r08 the tree stage was rebuilt (commit ad3d3c5): in a scratch
+run of the committed flow it brings the latest clock arrival to 3.528 ns
+at ss on placement parasitics (limit 3.5 ns), hold repair to 412 buffers
+and the overflow after the trees to 6,467 tracks, but it has not been
+routed or signed off (`runs/r08_routed_pass.rst`, section After r08). Next:
+the lower delay SRAMs' write faces turned to the finders, lane 0's traffic
+kept out of lane 1's column, the clock root at the notch's inner corner,
+then a clean route, the ECO stage and the burn-down by class.
 Release 1.0 is not made, since closure has no final whole run.
 
 ## Tools
