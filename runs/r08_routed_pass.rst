@@ -44,7 +44,7 @@ Placement and trees
      - 8,719 tracks of overflow
 
 All at the slow corner in the flow's two-corner session. The trees are
-r06's: clock arrivals at the slow corner run from 2.98 to 4.84 ns, so the
+r06's: clock arrivals at the slow corner run from 3.09 to 4.84 ns after repair, so the
 insertion limit of 3.5 ns is missed again, and their spread brought 1,502
 hold buffers.
 
@@ -188,7 +188,7 @@ trees and global route only) gave:
      - 4.84 ns
      - 3.528 ns
    * - spread of the clock arrivals
-     - 1.86 ns
+     - 1.75 ns
      - 0.76 ns
    * - hold buffers
      - 1,502
