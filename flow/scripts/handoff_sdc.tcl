@@ -49,7 +49,7 @@ file delete -force $out $out.part $out.reference $out.readback
 write_sdc -no_timestamp $out.reference
 
 # Port budgets count from the mean clock arrival, which the flow's files
-# measure through the sign-off command's helpers. Here it is written out as
+# measure through the sign-off command's own procedures. Here it is written out as
 # the reference pin found on this database.
 proc mean_arrival_words {clock} {
   set words [at_mean_arrival $clock]
@@ -61,7 +61,7 @@ proc mean_arrival_words {clock} {
 }
 
 # Inlining
-# Commands that locate files or the sign-off helpers are dropped with the
+# Commands that locate files or the sign-off procedures are dropped with the
 # comment above them, and each sourced constraint file is put in its place.
 proc inline_file {file} {
   global constraints_dir
