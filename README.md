@@ -98,11 +98,9 @@ It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants
 synthesis, floorplan, power grid and global placement with the project's
 floorplan check, the four-state reset check on the synthesized netlist
 (each check also on a deliberately broken copy, which must fail), and
-`signoff run signoff/pset.toml --early` on the placed database. It took 38
-minutes on 3 threads on commit 0b2aae3 while routing and a whole sign-off
-run shared the machine, 26 of them in the bench, coverage and mutant runs,
-which run in parallel. An unloaded run has not been timed since r06 (25
-minutes on 4 threads).
+`signoff run signoff/pset.toml --early` on the placed database. It took 29
+minutes on 4 threads on commit 2a022de, 17 of them in the bench, coverage
+and mutant runs, which run in parallel, against a goal of about 20.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
 `make handoff`, `make signoff` (every stage, the hand-off views, the whole
