@@ -36,5 +36,8 @@ set signal_layers met1-met4
 set clock_layers met1-met5
 
 # Placement
-set place_density 0.60
+# Packed tighter than the usual 0.6, because spreading lengthens the wire
+# more than it relieves the gcells: after the trees the global route
+# overflowed by 6,805 tracks at 0.60, 4,562 at 0.68 and 6,872 at 0.76 (r09).
+set place_density 0.68
 set tap_distance 14
