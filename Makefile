@@ -249,7 +249,7 @@ endef
 	check-clock check-clock-broken check-trunk check-trunk-broken
 
 design-checks: check-scan check-scan-broken check-reset check-reset-broken check-mutants check-mutants-broken \
-	check-clock check-clock-broken check-trunk check-trunk-broken
+	check-clock check-clock-broken check-trunk check-trunk-broken check-exceptions check-exceptions-broken
 
 $(CHECKS_OUT)/scan/pset.v: FORCE
 	@mkdir -p $(dir $@)
@@ -290,6 +290,27 @@ check-trunk-broken:
 	PSET_IN=$(CLOCK_DB) PSET_OUT=$(CHECKS_OUT)/low_trunk.odb PSET_BREAK=trunk $(CHECK_OPENROAD) checks/break_clock.tcl
 	$(call expect_failure,PSET_IN=$(CHECKS_OUT)/low_trunk.odb $(CHECK_OPENROAD) checks/clock_trunk.tcl,\
 		$(CHECKS_OUT)/trunk_broken.log,trunk/layers trunk/rule)
+
+# Timing exceptions: the endpoints of every exception in each mode, judged
+# against their reasons. The broken copy has one register-to-register path
+# from clk_fabric to clk_core outside the handshake.
+EXCEPTIONS_DB ?= $(FINAL)/6_final.odb
+EXCEPTION_MODES := func shift
+.PHONY: check-exceptions check-exceptions-broken
+
+check-exceptions: $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS_OUT)
+	status=0; for mode in $(EXCEPTION_MODES); do \
+		PSET_IN=$(EXCEPTIONS_DB) PSET_MODE=$$mode $(CHECK_OPENROAD) checks/timing_exceptions.tcl || status=1; \
+	done; exit $$status
+
+check-exceptions-broken: $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS_OUT)
+	PSET_IN=$(EXCEPTIONS_DB) PSET_OUT=$(CHECKS_OUT)/crossing_broken.odb $(CHECK_OPENROAD) checks/break_crossing.tcl
+	$(call expect_failure,PSET_IN=$(CHECKS_OUT)/crossing_broken.odb PSET_MODE=func $(CHECK_OPENROAD) checks/timing_exceptions.tcl,\
+		$(CHECKS_OUT)/exceptions_broken_func.log,exceptions/func/crossing_max_fabric_core exceptions/func/crossing_hold_fabric_core)
+	$(call expect_failure,PSET_IN=$(CHECKS_OUT)/crossing_broken.odb PSET_MODE=shift $(CHECK_OPENROAD) checks/timing_exceptions.tcl,\
+		$(CHECKS_OUT)/exceptions_broken_shift.log,exceptions/shift/crossing_max_fabric_core exceptions/shift/crossing_hold_fabric_core)
 
 # Congestion picture of the global route: cells by unit, SRAMs and the
 # overflowing gcells

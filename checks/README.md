@@ -8,9 +8,10 @@ These scripts measure what `signoff` does not: the scan chains are flushed in si
 | `check-reset` | `reset_x.sh`, `reset_x_tb.sv` | `RESET_NETLIST`, `build/pset/synth/1_synth.v` | no output of the table below is X or Z after reset |
 | `check-clock` | `clock_tree.tcl` | `CLOCK_DB`, `build/pset/final/6_final.odb` | the latest `clk_core` clock pin is reached within `INSERTION_LIMIT` (3.5 ns) |
 | `check-trunk` | `clock_trunk.tcl`, `clock_network.tcl` | `CLOCK_DB` | at least 95% of the trunk's wire lies on met4 and met5 under a rule of double width and spacing, and no other net leaves met1 to met4 |
+| `check-exceptions` | `timing_exceptions.tcl` | `EXCEPTIONS_DB`, `build/pset/final/6_final.odb` | in both modes every path exception covers at least one endpoint and only those its reason allows, and each case analysis holds at least one endpoint (see Timing exceptions) |
 | `check` | `flow/scripts/check.tcl` | `CHECK_DB` | item `utilization/start`: the synthesized cell area fills 45% (within one point) of the core left by the notch, the SRAMs and their halos |
 
-`make design-checks` runs the first four with their negative tests. Every check runs on one thread, and on the full block the scan flush takes about 70 s, the reset simulation 12 s and the clock tree check 30 s from placement parasitics. Scratch files go to `build/checks/`.
+`make design-checks` runs the first five with their negative tests, and the mutant proofs. Every check runs on one thread, and on the full block the scan flush takes about 70 s, the reset simulation 12 s, the clock tree check 30 s from placement parasitics and the exception check about a minute a mode. Scratch files go to `build/checks/`.
 
 ## Scan shift
 
@@ -35,6 +36,34 @@ The database is timed at the slow corner alone (`ss_100C_1v60` and the SRAMs' ty
 
 The trunk is every `clk_core` net that drives clock buffers or inverters and nothing else. A net that drives registers, SRAMs or clock gates is a leaf, even when it also drives a buffer (such as the tree builder's balancing loads), because the global router gives it the signal layers. The report counts such nets. Wire length is summed per layer from the routed wires, and a length counts as drawn under the rule when its path carries the net's non-default rule.
 
+## Timing exceptions
+
+`check-exceptions` lists the endpoints that each exception of the SDC covers, in a session of its own for each mode (`PSET_MODE=func` or `shift`), and judges them against the reason written beside the exception. The database is loaded and timed as for the clock tree (slow corner alone, `clock_tree_built`, propagated clocks, the same choice of parasitics), with the mode's SDC. The parasitics set the slacks shown, not which paths an exception covers.
+
+The SDC as read is first written out with `write_sdc`, and item `exceptions/MODE/sdc` passes only if it holds exactly the six path exceptions of `pset_common.sdc` and the mode's two `set_case_analysis` values, and no other exception (false or multicycle path, delay bound, disabled arc, clock group). A new exception therefore fails the check until it is given a criterion here. An SDC that is not read (for example when `signoff` is not on `PATH` and `sdc.tcl` can't be found) fails the same item.
+
+A `set_max_delay` shows in the timer as a path-delay end, and the check asks for one path per endpoint from its `-from` to its `-to`. Every end must be a path-delay end. A `set_false_path -hold` removes the paths it names, so once the bounds are done the check first makes sure that no hold path of that kind is timed, then takes the exception out (`unset_path_exceptions -hold`) and lists the hold paths that appear, unconstrained ones included. Their slacks are not shown. In func mode the two clocks have no common period and the timer warns (STA-1010) on every such search, and the check suppresses that warning. For a case analysis, the check takes the constant out and back in, and the pins that are no longer constant without it are the pins it holds. Its endpoints are the timing-check pins among them and the endpoints behind them, found through every arc.
+
+For a crossing exception, each endpoint's start points are the start points of its fan-in that are clocked by the launching clock (a register's clock pin, or an input port whose input delay names that clock). A search from each such start point to the capturing clock confirms the pair. An endpoint with no confirmed start point fails the item, because its paths can't be judged. A start-end pair is allowed when one of these holds:
+
+| the pair | from the RTL and the SDC |
+|---|---|
+| it starts on a held register | `u_cdc`'s only registers without a reset: `held_address` (14), `held_write` (1) and `held_write_data` (32) on the fabric side and `held_read_data` (32) on the core side, 79 in all. Synthesis names three of them after the ports they drive (`core_address`, `core_write_data`, `fabric_read_data`). They stay stable while the other side samples them |
+| it ends on the D pin of a synchronizer's first stage | `stage1` of `u_request_sync`, `u_core_down_core_sync`, `u_acknowledge_sync` and `u_core_down_sync` |
+| it ends on the asynchronous set of `u_cdc.core_down_flag` | in func mode the core reset (`u_reset_sync.stage2`, on `clk_core`) sets the flag, a `clk_fabric` register, and `u_core_down_sync` carries it into the fabric domain |
+
+Any other pair fails, and so does a path between two registers outside `u_cdc`. The rule is tighter than "starts or ends in `u_cdc`": a path from another register of the unit (`settle_q`, `pending`, `acknowledge_q`) that reaches the other domain without a synchronizer fails too.
+
+For the `rst_core_n` exceptions each endpoint is sorted by its Liberty checks: an asynchronous pin has recovery and removal checks, a data pin has setup and hold checks (D, SCD, SCE, DE, a clock gate's GATE, the SRAM pins), and a register's clock pin, an output port or any other pin is neither.
+
+- func (`test_mode` 0, the core reset goes through its synchronizer): only the RESET_B pins of `u_reset_sync.stage1` and `stage2` may be covered.
+- shift (`test_mode` 1 bypasses the synchronizer): only asynchronous pins of `clk_core` registers (`u_reset_sync` included) and of `u_cdc.core_down_flag` may be covered. The flag is the one `clk_fabric` register that the RTL sets with the core reset. The asynchronous pin of any other `clk_fabric` register, a data pin, a clock pin or a port fails the item.
+- In both modes the input of a gate whose outputs the case analysis holds constant is allowed, because the path ends there without a check. In func mode this is the bypass gate of `pset_reset_sync` (`_1410_/A` in r09's netlist, a NAND2 with `test_mode` on its other input), where the timer ends the `rst_core_n` paths.
+
+The check fails before the items if the database does not hold the units that the rules name: 79 held registers, four synchronizer first stages, one `core_down_flag` and two `u_reset_sync` registers. It also fails on a missing database, SDC, SRAM view or `PSET_WORK`, and if the timer finds no endpoint. An exception that covers no endpoint in a mode fails its item.
+
+Each item prints the exception as written out, its endpoint count by pin, the worst slack (bounds only) and three examples. An `INFO exceptions/MODE/total` line gives the distinct endpoints under the six path exceptions against all endpoints in the timer's list. That list also holds the unloaded Q_N outputs and the pins where the case analysis ends a path, so the line also counts the timing checks and output ports in it. The full list, with the start points of every crossing endpoint, goes to `build/checks/timing_exceptions_DB_MODE.txt`. On the tree stage's database each mode takes about 55 s on one thread.
+
 ## Negative tests
 
 | target | bad input | expected failures |
@@ -43,6 +72,7 @@ The trunk is every `clk_core` net that drives clock buffers or inverters and not
 | `check-reset-broken` | the synthesized netlist with the `ahb_hresp` register's reset tied off and its D pin fed from its own Q | `reset/ahb_hresp` |
 | `check-clock-broken` | the database with every `clk_core` clock buffer resized to `clkbuf_1` and the wires removed, timed from placement against `BROKEN_INSERTION_LIMIT` (default 3.5 ns) | `clock/insertion` |
 | `check-trunk-broken` | the database with its longest trunk nets (a quarter of the trunk by pin spread) taken off their rule and redrawn on met2 | `trunk/layers`, `trunk/rule` |
+| `check-exceptions-broken` | the database with the D pin of `framed_q` (`clk_core`) moved to the output net of `u_ahb_slave`'s `state[0]` register (`clk_fabric`), a new crossing between two registers outside `u_cdc`, wires removed. Checked in both modes | `exceptions/func/crossing_max_fabric_core`, `exceptions/func/crossing_hold_fabric_core`, and the same two in shift |
 
 Each target passes only if its check exits non-zero and reports every expected failure. A swap inside one chain leaves a shorter chain that still shifts and a loop of flops that no chain reaches, so it shows up in the trace and in the coverage count, not in the chain's own line.
 
