@@ -1,8 +1,5 @@
-# Bad copy of a database for the timing exception check: one new clock domain
-# crossing outside the handshake. The D pin of the crossing framing flag
-# (framed_q, a clk_core register at the top) is moved to the output net of the
-# AHB slave's state[0] register (clk_fabric), so a clk_fabric to clk_core path
-# starts and ends on registers outside u_cdc.
+# Bad copy for check-exceptions: a crossing outside the handshake
+# framed_q (clk_core) takes its D from the AHB slave's state[0] (clk_fabric).
 read_db $::env(PSET_IN)
 set block [ord::get_db_block]
 

@@ -1,5 +1,4 @@
-# Timing exceptions: the endpoints that each exception covers in one mode at the
-# slow corner, judged against the reason written beside it in the SDC and the RTL
+# Timing exceptions against their written reasons, one mode a session
 set script_dir [file dirname [file normalize [info script]]]
 set mode [expr {[info exists ::env(PSET_MODE)] ? $::env(PSET_MODE) : ""}]
 set ::env(PSET_CONSTRAINTS) [file join $script_dir .. flow constraints]

@@ -275,3 +275,44 @@ are open, and their failing cases are the checks named in the last column.
        at each read face.
      - ``signoff`` electrical on r08.
 
+
+Clock entry review
+------------------
+
+Moving ``clk_core`` from the south edge's centre to the notch's south edge,
+5.5 um from its inner corner, took the latest sink from 3.528 to 3.184 ns
+at ss on placement parasitics (r09, trial a). Before it was adopted, the
+plan with that change was read against the requirements by a reviewer
+given only those two documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - A pin on the notch's edge faces only the notch, which the link
+       receiver fills and the LEF abstract obstructs on every layer. The
+       chip's tree cannot reach it except through a clock output of the
+       receiver, which neither document defines, and the latency from
+       the chip's clock point to the block's sinks would not fall, since
+       the wire only moves outside the block.
+     - serious
+     - Not adopted: ``clk_core`` stays at the south edge's centre. The
+       estimate at placement uses met3's resistance for the clock, and
+       the routed stem runs on met4 and met5 at double width, so the
+       insertion limit is judged on the routed database.
+     - ``make check-clock`` on r09.
+   * - R27
+     - An H-tree over the L's bounding box puts the north-east quarter's
+       node inside the notch, and its branch runs about 350 um into it.
+     - moderate
+     - As designed: a node only exists over regions that hold taps, and
+       every new tree cell goes to the nearest bin of rows with room, so
+       that node sits at the notch's edge and the notch stays empty. The
+       branch's extra length shows in the arrivals' spread.
+     - ``signoff`` clocks and ``make check-clock`` on r09.
