@@ -6,52 +6,13 @@ set sdc_file [expr {[info exists ::env(PSET_SDC)] ? $::env(PSET_SDC) : \
   [file join $script_dir .. flow constraints pset_func.sdc]}]
 set ::env(PSET_CONSTRAINTS) [file join $script_dir .. flow constraints]
 
-proc fail {item message} {
-  puts "FAIL $item: $message"
-  exit 1
-}
-
-foreach file [list $::env(PSET_IN) $sdc_file] {
-  if {![file exists $file]} {
-    fail clock/input "$file does not exist"
-  }
-}
+source [file join $script_dir slow_corner.tcl]
 
 # Slow corner only, as sign-off reads it
-set cell_lib [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__ss_100C_1v60.lib]
-read_liberty $cell_lib
-foreach lib [glob -nocomplain [file join $::env(PSET_MACROS) *.lib]] {
-  read_liberty $lib
-}
-read_db $::env(PSET_IN)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source [file join $::env(FLOW_HOME) platforms sky130hd setRC.tcl]
-
-# Parasitics: a given SPEF, extraction of a routed database, or the placement estimate
+set spef_file [expr {[info exists ::env(PSET_SPEF)] ? $::env(PSET_SPEF) : ""}]
+set parasitics [load_slow_corner clock/input $::env(PSET_IN) $sdc_file $spef_file \
+  [file join $::env(PSET_WORK) clock_tree.spef]]
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(PSET_SPEF)] && $::env(PSET_SPEF) ne ""} {
-  read_spef $::env(PSET_SPEF)
-  set parasitics "SPEF $::env(PSET_SPEF)"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-  set spef [file join $::env(PSET_WORK) clock_tree.spef]
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routing"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
 
 # Sinks: clock pins of registers and SRAMs in the clock's domain, clock gates aside
 set clock [get_clocks $clock_name]

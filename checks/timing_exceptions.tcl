@@ -4,11 +4,7 @@ set mode [expr {[info exists ::env(PSET_MODE)] ? $::env(PSET_MODE) : ""}]
 set ::env(PSET_CONSTRAINTS) [file join $script_dir .. flow constraints]
 set failures 0
 
-# A check that can't run stops at once
-proc fail {item message} {
-  puts "FAIL $item: $message"
-  exit 1
-}
+source [file join $script_dir slow_corner.tcl]
 
 proc verdict {item ok message} {
   puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $message"
@@ -36,57 +32,11 @@ set work $::env(PSET_WORK)
 # Scratch files carry the database's name, so that a good and a bad copy can be checked at once.
 set scratch [file join $work timing_exceptions_[file rootname [file tail $::env(PSET_IN)]]_$mode]
 
-# Slow corner only, as sign-off reads it
-set cell_lib [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__ss_100C_1v60.lib]
-if {![file exists $cell_lib]} {
-  fail $prefix/input "$cell_lib does not exist"
-}
-read_liberty $cell_lib
-set macro_libs [glob -nocomplain [file join $::env(PSET_MACROS) *.lib]]
-if {![llength $macro_libs]} {
-  fail $prefix/input "no SRAM Liberty view in $::env(PSET_MACROS)"
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-read_db $::env(PSET_IN)
+# Slow corner only, as sign-off reads it. The parasitics set the slacks shown,
+# not which paths an exception covers.
+set spef_file [expr {[info exists ::env(PSET_SPEF)] ? $::env(PSET_SPEF) : ""}]
+set parasitics [load_slow_corner $prefix/input $::env(PSET_IN) $sdc_file $spef_file $scratch.spef]
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */$master]] == 0} {
-    fail $prefix/input "no Liberty view of $master"
-  }
-}
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc_file} message]} {
-  fail $prefix/sdc "$sdc_file was not read: $message"
-}
-set_propagated_clock [all_clocks]
-source [file join $::env(FLOW_HOME) platforms sky130hd setRC.tcl]
-
-# Parasitics: a given SPEF, extraction of a routed database, or the placement estimate.
-# They set the slacks shown, not which paths an exception covers.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(PSET_SPEF)] && $::env(PSET_SPEF) ne ""} {
-  read_spef $::env(PSET_SPEF)
-  set parasitics "SPEF $::env(PSET_SPEF)"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-  set spef $scratch.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routing"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
 puts "INFO $prefix/parasitics: $parasitics"
 
 # The exceptions as the timer holds them

@@ -6,9 +6,9 @@ These scripts measure what `signoff` does not: the scan chains are flushed in si
 |---|---|---|---|
 | `check-scan` | `scan_shift.py`, `scan_shift_tb.sv` | `SCAN_DB`, `build/pset/final/6_final.odb` | all 16 chains shift a random pattern out after exactly their traced length, and every scan flop lies on one chain |
 | `check-reset` | `reset_x.sh`, `reset_x_tb.sv` | `RESET_NETLIST`, `build/pset/synth/1_synth.v` | no output of the table below is X or Z after reset |
-| `check-clock` | `clock_tree.tcl` | `CLOCK_DB`, `build/pset/final/6_final.odb` | the latest `clk_core` clock pin is reached within `INSERTION_LIMIT` (3.5 ns) |
+| `check-clock` | `clock_tree.tcl`, `slow_corner.tcl` | `CLOCK_DB`, `build/pset/final/6_final.odb` | the latest `clk_core` clock pin is reached within `INSERTION_LIMIT` (3.5 ns) |
 | `check-trunk` | `clock_trunk.tcl`, `clock_network.tcl` | `CLOCK_DB` | at least 95% of the trunk's wire lies on met4 and met5 under a rule of double width and spacing, and no other net leaves met1 to met4 |
-| `check-exceptions` | `timing_exceptions.tcl` | `EXCEPTIONS_DB`, `build/pset/final/6_final.odb` | in both modes every path exception covers at least one endpoint and only those its reason allows, and each case analysis holds at least one endpoint (see Timing exceptions) |
+| `check-exceptions` | `timing_exceptions.tcl`, `slow_corner.tcl` | `EXCEPTIONS_DB`, `build/pset/final/6_final.odb` | in both modes every path exception covers at least one endpoint and only those its reason allows, and each case analysis holds at least one endpoint (see Timing exceptions) |
 | `check` | `flow/scripts/check.tcl` | `CHECK_DB` | item `utilization/start`: the synthesized cell area fills 45% (within one point) of the core left by the notch, the SRAMs and their halos |
 
 `make design-checks` runs the first five with their negative tests, and the mutant proofs. Every check runs on one thread, and on the full block the scan flush takes about 70 s, the reset simulation 12 s, the clock tree check 30 s from placement parasitics and the exception check about a minute a mode. Scratch files go to `build/checks/`.
@@ -40,7 +40,7 @@ The trunk is every `clk_core` net that drives clock buffers or inverters and not
 
 `check-exceptions` lists the endpoints that each exception of the SDC covers, in a session of its own for each mode (`PSET_MODE=func` or `shift`), and judges them against the reason written beside the exception. The database is loaded and timed as for the clock tree (slow corner alone, `clock_tree_built`, propagated clocks, the same choice of parasitics), with the mode's SDC. The parasitics set the slacks shown, not which paths an exception covers.
 
-The SDC as read is first written out with `write_sdc`, and item `exceptions/MODE/sdc` passes only if it holds exactly the six path exceptions of `pset_common.sdc` and the mode's two `set_case_analysis` values, and no other exception (false or multicycle path, delay bound, disabled arc, clock group). A new exception therefore fails the check until it is given a criterion here. An SDC that is not read (for example when `signoff` is not on `PATH` and `sdc.tcl` can't be found) fails the same item.
+The SDC as read is first written out with `write_sdc`, and item `exceptions/MODE/sdc` passes only if it holds exactly the six path exceptions of `pset_common.sdc` and the mode's two `set_case_analysis` values, and no other exception (false or multicycle path, delay bound, disabled arc, clock group). A new exception therefore fails the check until it is given a criterion here. An SDC that is not read (for example when `signoff` is not on `PATH` and `sdc.tcl` can't be found) fails item `exceptions/MODE/input`.
 
 A `set_max_delay` shows in the timer as a path-delay end, and the check asks for one path per endpoint from its `-from` to its `-to`. Every end must be a path-delay end. A `set_false_path -hold` removes the paths it names, so once the bounds are done the check first makes sure that no hold path of that kind is timed, then takes the exception out (`unset_path_exceptions -hold`) and lists the hold paths that appear, unconstrained ones included. Their slacks are not shown. In func mode the two clocks have no common period and the timer warns (STA-1010) on every such search, and the check suppresses that warning. For a case analysis, the check takes the constant out and back in, and the pins that are no longer constant without it are the pins it holds. Its endpoints are the timing-check pins among them and the endpoints behind them, found through every arc.
 
