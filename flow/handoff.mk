@@ -24,7 +24,7 @@ HANDOFF_VIEWS := $(HANDOFF)/pset.v $(HANDOFF)/pset_pg.v $(HANDOFF)/pset.lef
 HANDOFF_FILES := $(HANDOFF)/pset.gds $(HANDOFF_VIEWS) $(HANDOFF)/$(MODEL) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
 	$(HANDOFF)/clock_trunk.rpt
 
-.PHONY: handoff handoff-check handoff-check-broken handoff-views
+.PHONY: handoff handoff-check handoff-check-broken handoff-views port-report
 handoff: handoff-check
 
 # Every whole sign-off run compares the committed views with these.
@@ -129,3 +129,11 @@ handoff-check-broken: $(HANDOFF_FILES)
 handoff-views: handoff-check
 	cp $(HANDOFF)/pset.lef $(VIEWS)/pset.lef
 	cp $(HANDOFF)/$(MODEL) $(VIEWS)/$(MODEL)
+
+# Worst port slacks at each corner, from the hand-off SDC and SPEF
+port-report: $(HANDOFF_SPEF) $(HANDOFF)/pset_func.sdc
+	@mkdir -p $(HANDOFF_LOGS)
+	for corner in $(HANDOFF_CORNERS); do \
+		PSET_IN=$(HANDOFF_DB) PSET_CORNER=$$corner PSET_SPEF=$(HANDOFF)/pset_$$corner.spef \
+			PSET_SDC=$(HANDOFF)/pset_func.sdc $(OPENROAD) flow/scripts/port_report.tcl || exit 1; \
+	done 2>&1 | tee $(HANDOFF_LOGS)/port_report.log
