@@ -9,10 +9,9 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is that of run r08. The routed figures are
-still those of r06, which is a dirty route on the earlier outline. The block
-is **not signed off**, and the items under `Open items`_ are still to be
-closed.
+The floorplan and the figures described here are those of run r09, whose
+route is still a dirty one. The block is **not signed off**, and the items
+under `Open items`_ are still to be closed.
 
 Outline
 -------
@@ -121,10 +120,15 @@ x = 1020.97 and ``clk_fabric`` at x = 1026.95. Each pin drives a clkbuf_16
 beside it, which drives the long wire to its tree's root.
 
 ``clk_core`` reaches every core register, the clock gates of the lanes and
-the mask, and both ports of all eight SRAMs. Its trunk is meant to run on
-met4 and met5 at double width and spacing, which r06 does not achieve yet.
-``clk_fabric`` has its own small tree near the AHB-Lite slave, with the
-registers of the fabric domain (141 in r06) as its only sinks. The two
+the mask, and both ports of all eight SRAMs. Its tree is built in three
+levels. The port buffer drives a 951 um stem to the top node of an H-tree
+of clkinv_16 inverters, which splits the core into regions and passes six
+inverters on the way to each of 109 clkbuf_16 taps in 46 regions. Each tap
+drives the leaf clusters of its region, and each clock gate is copied into
+every cluster that it serves, so that no gated net leaves its region. The
+trunk nets take a rule of double width and spacing on met4 and met5.
+``clk_fabric`` has its own small tree near the AHB-Lite slave, with the 141
+registers of the fabric domain as its only sinks. The two
 clocks are asynchronous, and the block's only crossings are its handshake
 synchronizers, so the top needs no relation between them.
 
@@ -299,9 +303,8 @@ constraints of the flow's own files. ``make handoff-check-broken`` shows
 each of these checks failing on a copy that is wrong on purpose. The LEF and
 the Liberty model are also committed under ``views/``, and every whole
 sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there. The committed pair is still
-r06's, on the earlier outline (see `Routed figures`_), so it does not fit
-the floorplan above until the next routed pass renews it.
+handoff-views`` copies a checked pair there. The committed pair is
+r09's.
 
 .. list-table::
    :header-rows: 1

@@ -134,3 +134,92 @@ the cluster list leaves them there for both lanes, so lane 1's read
 channel and the column's foot took the traffic that the delay channel lost
 (9,800 tracks against 4,562), as ``r09_i_congestion.png`` shows. R20 stays
 open with this result.
+
+Routed pass
+-----------
+
+The flow of commit e114013 (density 0.68, ``clk_core`` at the south edge)
+ran from the floorplan to the hand-off views, on 10 threads up to the
+trees and 14 for routing. The trees and their repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - note
+   * - placement and repair
+     - +0.812
+     - -0.271 (before the trees)
+     - 2,364,484 um2 with the SRAMs
+   * - trees, repair and legalization
+     - +0.526
+     - +0.106
+     - 390 hold buffers, latest arrival 3.545 ns at ss on placement
+       parasitics
+   * - global route, router's estimate
+     - -0.919
+     - +0.054
+     - 4,494 tracks of overflow
+
+The global route after the trees::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            274908        135243           49.20%             4 /  1 / 3096
+    met2            271057        150385           55.48%             2 /  4 / 389
+    met3            223571         86677           38.77%             3 /  0 / 945
+    met4            192221         75229           39.14%             1 /  2 / 52
+    met5            130905          4734            3.62%             1 /  0 / 12
+    Total          1092662        452268           41.39%            11 /  7 / 4494
+
+``r09_congestion.png`` shows where it lies: in lane 1's read channel, at
+the west end of the delay channel, in the finders' band and along the
+south band, and no longer in lane 0's read channel.
+
+A first attempt at the detailed route, capped at 21 iterations on 10
+threads, was stopped after three of them (110,076, 77,440 and 73,206
+markers), because at 16 to 20 minutes an iteration it would not have
+ended in the time available. The route then ran again from the global
+route with ``PSET_ROUTE_OVERFLOW=allow`` and ``PSET_ROUTE_ITERATIONS=7``
+(eight iterations) on 14 threads, and took 131 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - markers
+     - 110,076
+     - 77,440
+     - 73,206
+     - 48,782
+     - 39,061
+     - 33,351
+     - 29,924
+     - 27,847
+
+The last report, by layer::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4   via4   met5
+    Cut Spacing         10      0      5      0      3      0      0      0      1      0
+    Metal Spacing        0   3895      0   2549      0    679      0    201      0     12
+    Min Hole             0      2      0      1      0      0      0      0      0      0
+    Short                0  12607      7   6084      2   1299      1    481      0      8
+
+Of the 17,368 marker boxes in the router's report, 12,339 lie in the lane
+column, 3,751 in the finders' band, 735 beside the delay SRAMs and 543 on
+the tables' side. The router drew 3.25 m of wire (r08: 3.62 m), 2.2 mm of
+it on met5. The ECO stage passed the dirty database on unchanged, and the
+hand-off views were built from it and passed their own checks.
+The figures above were read from the routing log before a later ``make``
+call without the overflow setting started the global route again and
+overwrote that log. That call stopped at the overflow, before detailed
+routing, and left the routed database as it was.
