@@ -305,8 +305,10 @@ given only those two documents.
      - Not adopted: ``clk_core`` stays at the south edge's centre. The
        estimate at placement uses met3's resistance for the clock, and
        the routed stem runs on met4 and met5 at double width, so the
-       insertion limit is judged on the routed database.
-     - ``make check-clock`` on r09.
+       insertion limit is judged on the routed database. On r09's the
+       latest sink is at 3.975 ns, so the limit is still missed, and the
+       trunk's horizontal legs on met3 are the next thing to change.
+     - ``make check-clock`` on r09 (fails, listed as pending).
    * - R27
      - An H-tree over the L's bounding box puts the north-east quarter's
        node inside the notch, and its branch runs about 350 um into it.

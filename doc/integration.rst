@@ -136,9 +136,9 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_ for each corner. In r06
-the spread of ``clk_core`` is more than twice the 0.5 ns that the
-specification allows, so we would not balance the top against it yet. For
+those paths. Both figures are in `Routed figures`_. In r09 the spread of
+``clk_core``'s port registers is 0.445 ns at ss, within the 0.5 ns that the
+specification allows, but the route is still a dirty one. For
 static timing the Liberty model carries the insertion delay of each clock
 pin as its minimum and maximum clock tree path.
 
@@ -195,7 +195,7 @@ The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
 will short to the other net.
 
-The IR figure of r06 feeds each rail over all of its met5 pin shapes with an
+The IR figure of r09 feeds each rail over all of its met5 pin shapes with an
 ideal supply, which is the best case. It says little until the real bump or
 pad positions are known and given to sign-off as sources. The budget is 3%
 of 1.8 V (54 mV) per rail for this level.
@@ -254,8 +254,8 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r06 every port path meets its budget at ss and at ff except the hold of
-the calorimeter inputs at ff (see `Routed figures`_). The AHB-Lite slave
+In r09 every port path meets its budget at ss, tt and ff (see `Routed
+figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
 block after the 9 ns input budget. The top's AHB-Lite fabric must therefore
@@ -275,7 +275,7 @@ no chain ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length (r06)
+     - length (r09)
    * - 0 to 14
      - ``clk_core``
      - 326 or 327 flops each
@@ -362,15 +362,13 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-Every figure below comes from run r06 ("r06: routed pass and the whole
-sign-off run"), which took the frozen RTL through the flow of commit 1494346
-to a dirty route, and from its whole sign-off run, unless its source says
-otherwise. r06 was routed on the earlier outline, sized for 45% utilization
-with a bounding box of 1941.66 x 2010.08 um, so these figures describe that
-floorplan and not the one above. "Hand-off" marks figures read from r06's
-database with the hand-off model or SDC, one corner in a session (the port
-slacks with ``report_checks`` from and to each group of ports). Figures that
-rest on the SRAMs' typical-only Liberty views are marked as estimates.
+Every figure below comes from run r09 ("r09: placement density, clock
+entry and the second routed pass"), which took the frozen RTL through the
+flow of commit e114013 to a dirty route, and from its whole sign-off run,
+unless its source says otherwise. "Hand-off" marks figures read from the
+hand-off views, one corner in a session (``make port-report``, with the
+hand-off SDC and each corner's SPEF). Figures that rest on the SRAMs'
+typical-only Liberty views are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -380,67 +378,63 @@ rest on the SRAMs' typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 4.783 ns at ss, 2.598 ns at tt, 1.667 ns at ff
-     - r06 sign-off
+     - 3.390 ns at ss, 1.938 ns at tt, 1.302 ns at ff
+     - r09 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 1.204 ns at ss, 0.665 ns at tt, 0.432 ns at ff
-     - r06 sign-off
+     - 0.445 ns at ss
+     - r09 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 1.572 ns at ss, 0.891 ns at tt, 0.604 ns at ff
-     - r06 sign-off
-   * - ``clk_fabric`` port-register skew (limit 0.6 ns)
-     - 0.072 ns at ss
-     - r06 sign-off
+     - 0.865 ns at ss, 0.489 ns at tt, 0.330 ns at ff
+     - r09 sign-off
    * - insertion delay in the model, rising edge, ss with derates
-     - ``clk_core`` 3.043 to 6.463 ns, ``clk_fabric`` 1.298 to 1.643 ns
+     - ``clk_core`` 2.434 to 4.074 ns, ``clk_fabric`` 0.688 to 0.834 ns
      - hand-off model
    * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
        3.5 ns at the latest)
-     - 3.427 ns (an SRAM clock pin, estimate), 6.018 ns, mean 4.776 ns
-     - r06, ``make check-clock``, with the platform's extraction rules
+     - 2.817 ns (an SRAM clock pin, estimate), 3.975 ns, mean 3.472 ns
+     - r09, ``make check-clock``, with the platform's extraction rules
    * - clock-pin slew at tt (limit 150 ps)
-     - 725 ps, 500 of 5,033 pins over
-     - r06 sign-off
+     - 141.6 ps
+     - r09 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 57.2% of 120,705 um
-     - r06, ``make check-trunk``
-   * - setup at ss, func
-     - -9.428 ns on internal paths, 879 of 10,650 endpoints
-     - r06 sign-off
+     - 45.8% of 39,211 um
+     - r09, ``make check-trunk``
+   * - setup at ss
+     - -0.816 ns in func on internal paths, 77 of 11,491 endpoints;
+       -0.676 ns in shift, 5 endpoints
+     - r09 sign-off
    * - hold
-     - -0.067 ns at ss, -0.076 ns at tt, -0.046 ns at ff
-     - r06 sign-off
+     - +0.312 ns at ss, +0.070 ns at tt, +0.010 ns at ff
+     - r09 sign-off
    * - worst input setup slack at ss
-     - strip +3.746 ns, calorimeter +2.286 ns, AHB-Lite +1.734 ns,
-       ``scan_in`` +2.282 ns
-     - hand-off SDC
+     - strip +3.269 ns, calorimeter +2.851 ns, AHB-Lite +8.133 ns,
+       ``scan_in`` +2.352 ns
+     - hand-off
    * - worst output setup slack at ss
-     - candidates +1.783 ns, AHB-Lite +7.990 ns, ``scan_out`` +0.905 ns
-     - hand-off SDC
+     - candidates +4.098 ns, AHB-Lite +8.696 ns, ``scan_out`` +2.020 ns
+     - hand-off
    * - worst input hold slack at ff
-     - strip +0.001 ns, calorimeter -0.017 ns, AHB-Lite +0.368 ns,
-       ``scan_in`` +0.058 ns
-     - hand-off SDC
+     - strip +0.094 ns, calorimeter +0.250 ns, AHB-Lite +0.254 ns,
+       ``scan_in`` +0.050 ns
+     - hand-off
    * - worst output hold slack at ff
-     - candidates +0.273 ns, AHB-Lite +0.240 ns, ``scan_out`` +0.414 ns
-     - hand-off SDC
+     - candidates +0.258 ns, AHB-Lite +0.259 ns, ``scan_out`` +0.363 ns
+     - hand-off
    * - power, workload at tt
-     - 136.1 mW, 110.1 mW of it in the SRAMs (estimate)
-     - r06 sign-off
+     - 134.9 mW, 110.1 mW of it in the SRAMs (estimate)
+     - r09 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
-     - 0.072% (1.29 mV) on ``VDD`` and on ``VSS`` (estimate)
-     - r06 sign-off
+     - 0.071%, 1.28 mV (estimate)
+     - r09 sign-off
    * - cells, flops
-     - 65,977 placed cells, 5,033 flops
-     - r06 sign-off
+     - 62,329 placed cells, 5,033 flops
+     - r09 sign-off
 
 Timing through the SRAMs' read ports rests on the same typical views, with
 the 10% typical-view derate times the aging derate, and is an estimate too.
 
 Open items
 ----------
-
-The figures in this table are those of r06.
 
 .. list-table::
    :header-rows: 1
@@ -449,24 +443,20 @@ The figures in this table are those of r06.
    * - item
      - figure and state
    * - routing
-     - 142,457 overflowing tracks in global routing, 2,485,550 router
-       markers after two detailed-routing iterations and 623 mm of signal
-       wire on met5 (2,003 nets above met4), in r06's dirty route
+     - 4,494 overflowing tracks in global routing after the trees and
+       27,847 router markers after eight detailed-routing iterations, in
+       r09's dirty route
    * - DRC, LVS and antennas
-     - 28 rules broken, 1,072 shorts, 1,907 nets over the antenna ratio
-       (r06)
-   * - setup, hold and recovery inside the block
-     - setup -9.43 ns at ss, hold -0.076 ns at tt, recovery -0.56 ns at ss
-       (r06)
-   * - calorimeter input hold at ff
-     - -0.017 ns against a hold budget of 0 ns (r06)
+     - 17 rules broken with 6,842 markers, 443 shorts, 950 nets over the
+       antenna ratio (r09)
+   * - setup inside the block
+     - -0.816 ns at ss in func and -0.676 ns in shift (r09)
    * - clock trees
-     - insertion 6.018 ns against 3.5 ns, port-register skew 1.20 ns
-       against 0.5 ns, clock-pin slew 725 ps against 150 ps, trunk on
-       met4 and met5 57.2% against 95% (r06)
+     - insertion 3.975 ns against 3.5 ns, trunk on met4 and met5 45.8%
+       against 95% (r09)
    * - slew and capacitance
-     - 4,216 pins over 0.9 ns and 202 over their capacitance limit at ss
-       (r06)
+     - 1,194 pins over 0.9 ns and 90 over their capacitance limit at ss
+       (r09)
    * - notch in the abstract
      - The abstract obstructs the notch on every layer, so neither the link
        receiver nor the 259 strip nets on the notch's edges can use it in
@@ -477,7 +467,7 @@ The figures in this table are those of r06.
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.072% with every met5 strap as a source (r06, estimate). The bump or
+     - 0.071% with every met5 strap as a source (r09, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

@@ -412,6 +412,12 @@ The bounding box stays within the die-area goal of 3.903 mm2. The notch is
 21% of the bounding box, down from 26% at r06, since the south-east arm
 grew by the finders' band.
 
+The global placer packs the cells to a local density of 0.68 instead of
+spreading them over the free area. Spreading lengthens the wire more than
+it relieves the crowded gcells: after the trees the global route
+overflowed by 6,805 tracks at 0.60, 4,562 at 0.68 and 6,872 at 0.76, and
+padding every cell by one site made it 9,420 (r09).
+
 Power grid
 ----------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r08). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r09). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -89,3 +89,21 @@ their figures with it.
      - 8,719 tracks after the trees
      - 47,243 router markers; 10,999 DRC markers, 20 rules
      - 499,136 at sign-off
+   * - r09 trials after the trees
+     - 818909b RTL, flow of e114013 with one change at a time
+     - global route after scan, repair and the trees, nine trials
+     - -2.396 to -0.157 at global route (router's estimate)
+     -
+     -
+     - 29,943 (padding) to 4,453 (density 0.72)
+     - not run
+     -
+   * - r09 routed pass and whole sign-off run
+     - e114013 flow, 818909b RTL
+     - GDS from a dirty route (eight detailed-route iterations), whole sign-off run in both modes
+     - +0.812 after placement; +0.526 after the trees; -0.919 at global route; -0.816 at sign-off (ss, func)
+     - 0 after placement and the trees; -23.1 at global route; -20.96 at sign-off
+     - +0.106 after the trees; +0.010 at sign-off (ff)
+     - 4,494 tracks after the trees
+     - 27,847 router markers; 6,842 DRC markers, 17 rules
+     - 481,108 at sign-off

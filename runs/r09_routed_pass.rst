@@ -223,3 +223,94 @@ The figures above were read from the routing log before a later ``make``
 call without the overflow setting started the global route again and
 overwrote that log. That call stopped at the overflow, before detailed
 routing, and left the routed database as it was.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pset.toml -j 11 --record`` ran whole on the database
+and its GDS in 18 minutes, after the hand-off views had been rebuilt and
+copied to ``views/`` (the LEF came out unchanged). It ended in SIGNOFF
+FAIL with 23 checks passed, because the clocks check passed in full and
+its pending row had to go. With the row removed and the other rows
+renewed, a second whole run (``-j 10 --record``, 17 minutes) ended in
+SIGNOFF OPEN with 24 checks passed, and routing, antenna, drc, lvs, slack
+and electrical open. It wrote ``runs/signoff.csv``. Against r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - r09
+   * - setup at ss, func
+     - -4.499 ns, 394 of 10,650 endpoints
+     - -0.816 ns, 77 of 11,491
+   * - setup at ss, shift
+     - -2.459 ns, 16 endpoints
+     - -0.676 ns, 5 endpoints
+   * - hold at ss, tt, ff
+     - -0.270, -0.265, -0.185 ns
+     - +0.312, +0.070, +0.010 ns
+   * - slew and capacitance at ss
+     - 1,476 and 135 pins
+     - 1,194 and 90 pins
+   * - clock-pin slew at tt (limit 150 ps)
+     - 1,141 ps, 198 pins over
+     - 141.6 ps, none over
+   * - port-register skew at ss (limit 0.5 ns)
+     - 1.10 ns
+     - 0.445 ns
+   * - router markers (sign-off's count)
+     - 18,395, 12,702 shorts
+     - 16,194, 7,823 shorts
+   * - DRC markers
+     - 10,999, 20 rules
+     - 6,842, 17 rules
+   * - LVS
+     - 940 shorts, 21,412 wires touching the SRAMs' inner met1
+     - 443 shorts, 7,410
+   * - antenna nets
+     - 979
+     - 950
+   * - IR drop, power
+     - 0.071%, 133.3 mW
+     - 0.071%, 134.9 mW
+   * - placed cells, cell area
+     - 64,273, 499,136 um2
+     - 62,329, 481,108 um2
+
+The worst setup path runs from lane 0's ``weighted_penalty`` to its
+``paired`` register, in the lane column where most router markers lie. The
+shift-mode miss is still the handshake's held address into the fabric's
+read-data register. The slew misses sit on lane 1's long wires and on the
+delay SRAMs' ``dout1`` pins. The ECO stage skips a dirty database, so none
+of these was repaired after routing.
+
+Design checks and port slacks
+-----------------------------
+
+``make design-checks`` ran on the routed database. The scan flush passes
+for all 16 chains (326 or 327 flops on each core chain, 141 on the fabric
+chain), the reset check, the mutant proofs and the new exception check
+pass, and every negative test fails as it should. Two checks fail:
+
+- ``make check-clock``: the latest ``clk_core`` sink is reached at 3.975 ns
+  at ss (mean 3.472 ns, earliest 2.817 ns), against 3.5 ns. The placement
+  estimate had been 3.545 ns.
+- ``make check-trunk``: 45.8% of 39.2 mm of trunk wire lies on met4 and
+  met5, against 95%. The trunk's horizontal legs went to met3 (17.8 mm),
+  and met5 holds only 1.6 mm of it, so the rule of double width is kept
+  where the trunk is on met4 and met5, but most of the horizontal wire is
+  not there. Twelve signal nets have wires above met4.
+
+The tree stage's estimate already used met3's resistance for every clock
+wire, so the 0.43 ns between estimate and route is not explained by the
+trunk's layers. The leaves' detours in the congested column are a likely
+cause, but this run does not separate them. Keeping the trunk's horizontal
+legs on met5, between the power straps, is the next change to the tree
+stage.
+
+``make port-report`` (new) read the worst port slacks from the hand-off SDC
+and SPEF, one corner a session. Every port group meets its budget at every
+corner, the worst being the ``scan_in`` hold at ff (+0.050 ns) and the
+strip inputs' hold at ff (+0.094 ns).

@@ -8,78 +8,81 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r08_routed.png)
+![pset after routing](runs/r09_routed.png)
 
-Run r08 after routing: an L outline with the link receiver's notch in the
+Run r09 after routing: an L outline with the link receiver's notch in the
 north-east, both lanes' tables stacked on the west side with the lane
 logic in the column beside them, the four delay-line SRAMs in the
-south-east arm and the finders' band under the notch. The route is a dirty
-one, with shorts where the global router overflowed, but no wire enters the
-notch any more.
+south-east arm and the finders' band under the notch. The route is still a
+dirty one, with shorts where the global router overflowed, mostly in the
+lane column.
 
 ## Targets and results
 
-Figures come from run r08 unless a row says otherwise: the flow of commit
-7b5f64e on the RTL of commit 818909b, which is frozen, and the whole
+Figures come from run r09 unless a row says otherwise: the flow of commit
+e114013 on the RTL of commit 818909b, which is frozen, and the whole
 sign-off run on its database and GDS (records in `runs/`). The block is
-**not signed off**. The whole run ends in SIGNOFF OPEN (23 passed, 7 open)
-with the pending list (`signoff/pending`), which has a row for every
-failing check and for each of the project's own misses.
+**not signed off**. With the pending list (`signoff/pending`), which has a
+row for every failing check and for each of the project's own misses, the
+whole run ends in SIGNOFF OPEN (24 passed; routing, antenna, drc, lvs,
+slack and electrical open).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -4.499 ns at sign-off, 394 of 10,650 endpoints (miss); +1.212 ns after placement; +0.476 ns after the trees | r08 |
-| hold at ss, tt and ff | >= 0 | -0.270, -0.265 and -0.185 ns at sign-off (miss) | r08 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r08, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r08, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r08, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | r08, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r08, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | `make check-mutants` |
-| cells | about 35,000 (locked size 70,000) | 55,637 synthesized | r08 |
-| starting utilization | 45% | 38.0% (miss, listed as pending: 45% does not route) | r07, r08, project check |
-| die area (bounding box) | <= 3.903 mm2 | 3.860 mm2 (2035.96 x 1895.84 um) | r08, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r08, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 5.479 ns at the latest sink (miss) | r08, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 198 of 5,033 pins over, worst 1,141 ps (miss) | r08, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | 1.10 ns (miss) | r08, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 42.5% of 90.1 mm (miss); 65 signal nets above met4 | r08, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 8,719 tracks after the trees (miss) | r08 |
-| static IR drop per rail | <= 3% | 0.071% at 133.3 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r08, `signoff` ir |
-| DRC, LVS, antennas | clean | 10,999 DRC markers in 20 rules, 940 shorts, 979 antenna nets (miss) | r08 |
-| no control output unknown after reset (four-state) | none | none | r08, `make check-reset` |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.816 ns at sign-off, 77 of 11,491 endpoints (miss); +0.812 ns after placement; +0.526 ns after the trees | r09 |
+| scan shift, setup at ss | 40 ns, slack >= 0 | -0.676 ns, 5 endpoints, the handshake's held address into the fabric's read-data register (miss) | r09 |
+| hold at ss, tt and ff | >= 0 | +0.312, +0.070 and +0.010 ns | r09 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r09, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r09, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r09, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | r09, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r09, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r09, `make check-mutants` |
+| timing exceptions match their reasons | each one | all ten, in both modes (847 and 5,576 excepted endpoints) | r09, `make check-exceptions` |
+| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 62,329 placed | r09 |
+| starting utilization | 45% | 38.0% (miss, listed as pending: 45% does not route) | r07, r09, project check |
+| die area (bounding box) | <= 3.903 mm2 | 3.860 mm2 (2035.96 x 1895.84 um) | r09, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r09, `make check-scan` |
+| clock insertion delay, ss | <= 3.5 ns | 3.975 ns at the latest sink (miss) | r09, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 141.6 ps | r09, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.445 ns | r09, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 45.8% of 39.2 mm, 17.8 mm on met3 (miss); 12 signal nets above met4 | r09, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 4,494 tracks after the trees (miss) | r09 |
+| static IR drop per rail | <= 3% | 0.071% at 134.9 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r09, `signoff` ir |
+| slew and capacitance | 0.9 ns, library limits | 1,194 and 90 pins over at ss (miss) | r09, `signoff` electrical |
+| DRC, LVS, antennas | clean | 6,842 DRC markers in 17 rules, 443 shorts, 950 antenna nets (miss) | r09 |
+| no control output unknown after reset (four-state) | none | none | r09, `make check-reset` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`, R1 to R16), the full RTL, frozen at commit
 818909b, the reference model and the self-checking testbench with its
-twelve runs, the constraints of both modes, the flow from synthesis to GDS
-with a routed ECO stage, the hand-off views (`make handoff`, with the LEF
-abstract and the slow-corner model committed in `views/`), the integration
-notes (`doc/integration.rst`), the proofs of the three surviving mutants
+twelve runs, the constraints of both modes and the check of their
+exceptions, the flow from synthesis to GDS with a routed ECO stage, the
+designed clock trees (clock-pin slew, port skew and hold now pass), the
+hand-off views (`make handoff`, with the LEF abstract and the slow-corner
+model committed in `views/`), the integration notes
+(`doc/integration.rst`), the proofs of the three surviving mutants
 (`make check-mutants`), and CI.
 
 Open: closure. The requirement of a 45% starting utilization does not
 route with this netlist: the floorplan trials of r07 got the best
 arrangement at 45% to 36,266 overflowing tracks before scan, repair and
-the trees, against 64,034 for r06's. The flow therefore starts at 38%
-(bounding box still within the die-area goal), which is listed as pending,
-and only arrangements of r06's topology have been tried. At 38% the global
-route still overflows after the trees (8,719 tracks in r08, in the tables'
-read channels and between the lanes), so r08 is a dirty route, and every
-routed figure above follows from that and from r06's trees, which miss
-insertion delay, clock-pin slew and port skew and bring 1,502 hold buffers.
-The review of the new floorplan (R17 to R25 in `doc/design_review.rst`) is
-open. After r08 the tree stage was rebuilt (commit ad3d3c5): in a scratch
-run of the committed flow it brings the latest clock arrival to 3.528 ns
-at ss on placement parasitics (limit 3.5 ns), hold repair to 412 buffers
-and the overflow after the trees to 6,467 tracks, but it has not been
-routed or signed off (`runs/r08_routed_pass.rst`, section After r08). Next:
-the lower delay SRAMs' write faces turned to the finders, lane 0's traffic
-kept out of lane 1's column, the clock root at the notch's inner corner,
-then a clean route, the ECO stage and the burn-down by class.
-Release 1.0 is not made, since closure has no final whole run.
+the trees. The flow therefore starts at 38% (bounding box still within
+the die-area goal), which is listed as pending. Only arrangements of r06's
+topology have been tried, and the RTL change in the lanes that the
+fallback asks for has not been made. At 38% the global route still
+overflows after the trees (4,494 tracks in r09, after the trials of r09
+moved the placement density to 0.68), so r09 is a dirty route, and the
+routing, DRC, LVS, antenna, setup and slew misses follow from it. The
+routed insertion delay (3.975 ns) and the trunk's share of met4 and met5
+(45.8%) miss their targets, with the trunk's horizontal legs on met3. The
+reviews of the floorplan (R17 to R25) and of the clock entry (R26, R27) are
+in `doc/design_review.rst`. Next: the trunk's legs kept on met5, the
+overflow in lane 1's read channel and the lane column, a clean route, the
+ECO stage, and the burn-down by class. Release 1.0 is not made, since
+closure has no final whole run.
 
 ## Tools
 
