@@ -74,8 +74,10 @@ the die-area goal), which is listed as pending. Only arrangements of r06's
 topology have been tried, and the RTL change in the lanes that the
 fallback asks for has not been made. At 38% the global route still
 overflows after the trees (4,494 tracks in r09, after the trials of r09
-moved the placement density to 0.68), so r09 is a dirty route, and the
-routing, DRC, LVS, antenna, setup and slew misses follow from it. The
+moved the placement density to 0.68), so r09 is a dirty route. The
+routing, DRC, LVS and antenna misses follow from it, and the setup and slew
+misses lie on its detours, which the ECO stage does not repair on a dirty
+database. The
 routed insertion delay (3.975 ns) and the trunk's share of met4 and met5
 (45.8%) miss their targets, with the trunk's horizontal legs on met3. The
 reviews of the floorplan (R17 to R25) and of the clock entry (R26, R27) are
@@ -101,12 +103,14 @@ It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants
 synthesis, floorplan, power grid and global placement with the project's
 floorplan check, the four-state reset check on the synthesized netlist
 (each check also on a deliberately broken copy, which must fail), and
-`signoff run signoff/pset.toml --early` on the placed database. It took 29
-minutes on 4 threads on commit 2a022de, 17 of them in the bench, coverage
-and mutant runs, which run in parallel, against a goal of about 20.
+`signoff run signoff/pset.toml --early` on the placed database. On 4
+threads it took 21 minutes for commit 344f475, and 26 minutes for commit
+ccea6ea while a whole sign-off run shared the machine, against a goal of
+about 20. The bench, coverage and mutant runs, which run in parallel, take
+most of it.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
-`make handoff`, `make signoff` (every stage, the hand-off views, the whole
+`make handoff`, `make port-report`, `make signoff` (every stage, the hand-off views, the whole
 sign-off and the design checks),
 `make design-checks`, `make picture`, `make routed-picture`, `make congestion-picture` and `make check`.
 
@@ -118,7 +122,7 @@ sign-off and the design checks),
 | `model/` | reference model, and quiet simulation models of the kit's SRAMs |
 | `tb/` | self-checking top-level testbench |
 | `flow/` | constraints by mode, ORFS synthesis settings and the OpenROAD stage scripts |
-| `checks/` | the project's own design checks (scan shift, reset, clock insertion, trunk layers, mutant proofs) |
+| `checks/` | the project's own design checks (scan shift, reset, clock insertion, trunk layers, timing exceptions, mutant proofs) |
 | `views/` | hand-off views generated from the routed database (LEF abstract, slow-corner Liberty model) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
