@@ -3,20 +3,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 set corner $::env(PSET_CORNER)
 set out $::env(PSET_OUT)
-foreach file [list $::env(PSET_IN) $::env(PSET_SPEF) $::env(PSET_SDC)] {
-  if {![file exists $file]} {
-    error "$file does not exist"
-  }
-}
 
 # One corner in the session. With several loaded, every arc of the model
 # takes the slow corner's delays.
-read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-foreach master $sram_masters {
-  read_liberty [file join $macro_dir $master.lib]
-}
-read_db $::env(PSET_IN)
-read_spef $::env(PSET_SPEF)
+load_routed_corner $corner $::env(PSET_IN) $::env(PSET_SPEF) $::env(PSET_SDC)
 
 # Constraints without the port driver
 # write_timing_model adds the input ports' driving cell to every arc, and

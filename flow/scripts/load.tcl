@@ -32,6 +32,23 @@ proc load_design {db_file} {
   source [file join $platform_dir setRC.tcl]
 }
 
+# One corner of the routed block, with its extracted parasitics
+proc load_routed_corner {corner db_file spef_file sdc_file} {
+  global cell_lib_dir macro_dir sram_masters
+
+  foreach file [list $db_file $spef_file $sdc_file] {
+    if {![file exists $file]} {
+      error "$file does not exist"
+    }
+  }
+  read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
+  foreach master $sram_masters {
+    read_liberty [file join $macro_dir $master.lib]
+  }
+  read_db $db_file
+  read_spef $spef_file
+}
+
 proc read_mode {mode} {
   global constraints_dir
   read_sdc [file join $constraints_dir pset_$mode.sdc]
@@ -99,9 +116,16 @@ proc compare_names {a b} {
 
 # Routing obstructions on met5 over every gcell row, apart from the spans
 # that the met5 guides of nets under the given rule cover
+# A guide is one gcell (6.9 um) tall, too little for a 3.2 um trunk with its
+# doubled spacing to the obstructions on both sides, so in r09 the router
+# took the trunk's horizontal legs down to met3. Each guide therefore opens
+# two gcells around it, which always holds the track midway between a VDD
+# and a VSS strap.
 proc met5_keep_out {rule} {
   set block [ord::get_db_block]
   set met5 [[ord::get_db_tech] findLayer met5]
+  set grid_ys [[$block getGCellGrid] getGridY]
+  set margin [expr {2 * ([lindex $grid_ys 2] - [lindex $grid_ys 1])}]
   set open_boxes {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne $rule} {
@@ -110,11 +134,11 @@ proc met5_keep_out {rule} {
     foreach guide [$net getGuides] {
       if {[$guide getLayer] eq $met5} {
         set box [$guide getBox]
-        lappend open_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend open_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
       }
     }
   }
-  set grid_ys [[$block getGCellGrid] getGridY]
   lappend grid_ys [[$block getDieArea] yMax]
   set die_x0 [[$block getDieArea] xMin]
   set die_x1 [[$block getDieArea] xMax]
@@ -149,15 +173,19 @@ proc met5_keep_out {rule} {
 }
 
 # Global-route capacity, shared by routing and the routed ECO
-# Vertical tracks run short in the columns beside the tables, so only met1
-# and met2, which also carry the pin access, keep an adjustment. The notch
-# gets no capacity at all, because its obstructions still left the global
-# router a few tracks there. The region stays a few gcells clear of the
-# strip pins on the notch edges.
+# met1 and met2 also carry the pin access, so they keep an adjustment. At
+# 0.15 and 0.05 the detailed router of r09 left most of its shorts on met1
+# in the lane column, where the global route showed no overflow, while met3
+# and met4 stayed below 40% used. At 0.40 and 0.20 the global router moves
+# that traffic up, and the detailed router's second iteration ended with
+# 67,702 markers instead of 76,011 on the same trees (r10). The notch gets
+# no capacity at all, because its obstructions still left the global router
+# a few tracks there. The region stays a few gcells clear of the strip pins
+# on the notch edges.
 proc global_route_setup {} {
   set block [ord::get_db_block]
-  set_global_routing_layer_adjustment met1 0.15
-  set_global_routing_layer_adjustment met2 0.05
+  set_global_routing_layer_adjustment met1 0.40
+  set_global_routing_layer_adjustment met2 0.20
   set_global_routing_layer_adjustment met3 0.0
   set_global_routing_layer_adjustment met4 0.0
 

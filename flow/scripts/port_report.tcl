@@ -2,19 +2,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set corner $::env(PSET_CORNER)
-foreach file [list $::env(PSET_IN) $::env(PSET_SPEF) $::env(PSET_SDC)] {
-  if {![file exists $file]} {
-    error "$file does not exist"
-  }
-}
 
 # One corner in the session
-read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-foreach master $sram_masters {
-  read_liberty [file join $macro_dir $master.lib]
-}
-read_db $::env(PSET_IN)
-read_spef $::env(PSET_SPEF)
+load_routed_corner $corner $::env(PSET_IN) $::env(PSET_SPEF) $::env(PSET_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(PSET_SDC)
 
