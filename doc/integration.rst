@@ -9,8 +9,8 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan and the figures described here are those of run r09, whose
-route is still a dirty one. The block is **not signed off**, and the items
+The floorplan described here is that of runs r09 and r10, and the figures
+are those of run r10, whose route is still a dirty one. The block is **not signed off**, and the items
 under `Open items`_ are still to be closed.
 
 Outline
@@ -136,9 +136,10 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_. In r09 the spread of
-``clk_core``'s port registers is 0.445 ns at ss, within the 0.5 ns that the
-specification allows, but the route is still a dirty one. For
+those paths. Both figures are in `Routed figures`_. In r10 the spread of
+``clk_core``'s port registers is 0.742 ns at ss, over the 0.5 ns that the
+specification allows (r09: 0.445 ns), on a route that is still a dirty
+one. For
 static timing the Liberty model carries the insertion delay of each clock
 pin as its minimum and maximum clock tree path.
 
@@ -195,7 +196,7 @@ The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
 will short to the other net.
 
-The IR figure of r09 feeds each rail over all of its met5 pin shapes with an
+The IR figure of r10 feeds each rail over all of its met5 pin shapes with an
 ideal supply, which is the best case. It says little until the real bump or
 pad positions are known and given to sign-off as sources. The budget is 3%
 of 1.8 V (54 mV) per rail for this level.
@@ -254,7 +255,7 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r09 every port path meets its budget at ss, tt and ff (see `Routed
+In r10 every port path meets its budget at ss, tt and ff (see `Routed
 figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
@@ -275,7 +276,7 @@ no chain ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length (r09)
+     - length (r10)
    * - 0 to 14
      - ``clk_core``
      - 326 or 327 flops each
@@ -303,8 +304,8 @@ constraints of the flow's own files. ``make handoff-check-broken`` shows
 each of these checks failing on a copy that is wrong on purpose. The LEF and
 the Liberty model are also committed under ``views/``, and every whole
 sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there. The committed pair is
-r09's.
+handoff-views`` copies a checked pair there. The committed model is
+r10's, and the LEF has not changed since r09.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +363,10 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-Every figure below comes from run r09 ("r09: placement density, clock
-entry and the second routed pass"), which took the frozen RTL through the
-flow of commit e114013 to a dirty route, and from its whole sign-off run,
-unless its source says otherwise. "Hand-off" marks figures read from the
+Every figure below comes from run r10 ("r10: trunk legs on met5,
+global-route capacity and the third routed pass"), which took the frozen
+RTL through the flow of commit bddb631 to a dirty route, and from its whole
+sign-off run, unless its source says otherwise. "Hand-off" marks figures read from the
 hand-off views, one corner in a session (``make port-report``, with the
 hand-off SDC and each corner's SPEF). Figures that rest on the SRAMs'
 typical-only Liberty views are marked as estimates.
@@ -378,57 +379,59 @@ typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 3.390 ns at ss, 1.938 ns at tt, 1.302 ns at ff
-     - r09 sign-off
+     - 3.618 ns at ss, 2.055 ns at tt, 1.389 ns at ff
+     - r10 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 0.445 ns at ss
-     - r09 sign-off
+     - 0.742 ns at ss, 4 of 388 port registers over (r09: 0.445 ns)
+     - r10 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 0.865 ns at ss, 0.489 ns at tt, 0.330 ns at ff
-     - r09 sign-off
+     - 0.853 ns at ss, 0.481 ns at tt, 0.324 ns at ff
+     - r10 sign-off
    * - insertion delay in the model, rising edge, ss with derates
-     - ``clk_core`` 2.434 to 4.074 ns, ``clk_fabric`` 0.688 to 0.834 ns
+     - ``clk_core`` 2.482 to 4.336 ns, ``clk_fabric`` 0.678 to 0.824 ns
      - hand-off model
    * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
        3.5 ns at the latest)
-     - 2.817 ns (an SRAM clock pin, estimate), 3.975 ns, mean 3.472 ns
-     - r09, ``make check-clock``, with the platform's extraction rules
+     - 2.826 ns (an SRAM clock pin, estimate), 4.111 ns, mean 3.599 ns
+     - r10, ``make check-clock``, with the platform's extraction rules
    * - clock-pin slew at tt (limit 150 ps)
-     - 141.6 ps
-     - r09 sign-off
+     - 143.7 ps
+     - r10 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 45.8% of 39,211 um
-     - r09, ``make check-trunk``
+     - 70.8% of 41,563 um
+     - r10, ``make check-trunk``
    * - setup at ss
-     - -0.816 ns in func on internal paths, 77 of 11,491 endpoints;
-       -0.676 ns in shift, 5 endpoints
-     - r09 sign-off
+     - -2.533 ns in func, 139 of 11,491 endpoints, and in shift, 6
+       endpoints, worst on the handshake's held address into the fabric's
+       read-data register
+     - r10 sign-off
    * - hold
-     - +0.312 ns at ss, +0.070 ns at tt, +0.010 ns at ff
-     - r09 sign-off
+     - +0.006 ns at ss, -0.101 ns at tt, -0.117 ns at ff, from lane 1's
+       table words into lane 0's scan inputs
+     - r10 sign-off
    * - worst input setup slack at ss
-     - strip +3.269 ns, calorimeter +2.851 ns, AHB-Lite +8.133 ns,
-       ``scan_in`` +2.352 ns
+     - strip +3.085 ns, calorimeter +2.637 ns, AHB-Lite +8.135 ns,
+       ``scan_in`` +2.190 ns
      - hand-off
    * - worst output setup slack at ss
-     - candidates +4.098 ns, AHB-Lite +8.696 ns, ``scan_out`` +2.020 ns
+     - candidates +4.253 ns, AHB-Lite +8.715 ns, ``scan_out`` +2.060 ns
      - hand-off
    * - worst input hold slack at ff
-     - strip +0.094 ns, calorimeter +0.250 ns, AHB-Lite +0.254 ns,
-       ``scan_in`` +0.050 ns
+     - strip +0.075 ns, calorimeter +0.123 ns, AHB-Lite +0.253 ns,
+       ``scan_in`` +0.065 ns
      - hand-off
    * - worst output hold slack at ff
-     - candidates +0.258 ns, AHB-Lite +0.259 ns, ``scan_out`` +0.363 ns
+     - candidates +0.186 ns, AHB-Lite +0.257 ns, ``scan_out`` +0.206 ns
      - hand-off
    * - power, workload at tt
-     - 134.9 mW, 110.1 mW of it in the SRAMs (estimate)
-     - r09 sign-off
+     - 135.1 mW, 110.1 mW of it in the SRAMs (estimate)
+     - r10 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
      - 0.071%, 1.28 mV (estimate)
-     - r09 sign-off
+     - r10 sign-off
    * - cells, flops
      - 62,329 placed cells, 5,033 flops
-     - r09 sign-off
+     - r10 sign-off
 
 Timing through the SRAMs' read ports rests on the same typical views, with
 the 10% typical-view derate times the aging derate, and is an estimate too.
@@ -443,20 +446,21 @@ Open items
    * - item
      - figure and state
    * - routing
-     - 4,494 overflowing tracks in global routing after the trees and
-       27,847 router markers after eight detailed-routing iterations, in
-       r09's dirty route
+     - 13,966 overflowing tracks in global routing after the trees and
+       18,400 router markers after ten detailed-routing iterations, in
+       r10's dirty route, with a few wires inside the notch
    * - DRC, LVS and antennas
-     - 17 rules broken with 6,842 markers, 443 shorts, 950 nets over the
-       antenna ratio (r09)
+     - 12 rules broken with 5,556 markers, 296 shorts, 996 nets over the
+       antenna ratio (r10)
    * - setup inside the block
-     - -0.816 ns at ss in func and -0.676 ns in shift (r09)
+     - -2.533 ns at ss in func and in shift, hold -0.101 ns at tt and
+       -0.117 ns at ff (r10)
    * - clock trees
-     - insertion 3.975 ns against 3.5 ns, trunk on met4 and met5 45.8%
-       against 95% (r09)
+     - insertion 4.111 ns against 3.5 ns, port-register skew 0.742 ns
+       against 0.5 ns, trunk on met4 and met5 70.8% against 95% (r10)
    * - slew and capacitance
-     - 1,194 pins over 0.9 ns and 90 over their capacitance limit at ss
-       (r09)
+     - 1,427 pins over 0.9 ns and 109 over their capacitance limit at ss
+       (r10)
    * - notch in the abstract
      - The abstract obstructs the notch on every layer, so neither the link
        receiver nor the 259 strip nets on the notch's edges can use it in
@@ -467,7 +471,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.071% with every met5 strap as a source (r09, estimate). The bump or
+     - 0.071% with every met5 strap as a source (r10, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

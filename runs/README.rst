@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r09). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r10). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -107,3 +107,21 @@ their figures with it.
      - 4,494 tracks after the trees
      - 27,847 router markers; 6,842 DRC markers, 17 rules
      - 481,108 at sign-off
+   * - r10 trials on r09's trees
+     - 818909b RTL, flow of e114013 with one routing change at a time
+     - two detailed-route iterations from r09's tree database, two trials
+     - -1.401 and -0.919 at global route (router's estimate)
+     -
+     -
+     - 13,966 (met1 and met2 capacity cut) and 4,494
+     - 67,702 and 76,011 router markers after the second iteration
+     -
+   * - r10 routed pass and whole sign-off run
+     - bddb631 flow, 818909b RTL
+     - GDS from a dirty route (ten detailed-route iterations), whole sign-off run in both modes
+     - +0.812 after placement; +0.526 after the trees; -1.401 at global route; -2.533 at sign-off (ss, func)
+     - 0 after placement and the trees; -84.0 at global route; -86.53 at sign-off
+     - +0.106 after the trees; -0.117 at sign-off (ff)
+     - 13,966 tracks after the trees
+     - 18,400 router markers; 5,556 DRC markers, 12 rules
+     - 481,110 at sign-off

@@ -7,11 +7,11 @@ pset,core_area_um2,3.81689e+06
 pset,die_area_um2,3.85985e+06
 pset,excepted_endpoints,12846
 pset,exceptions,10
-pset,hold_slack_ns,0.010097
+pset,hold_slack_ns,-0.11685
 pset,max_delays_ns,10
 pset,period_ns,12.475
-pset,power_mw,134.924
-pset,setup_slack_ns,-0.816232
+pset,power_mw,135.092
+pset,setup_slack_ns,-2.53323
 pset,synth_cells,55637
 pset,timed_endpoints,32771
-pset,wire_length_um,3.25146e+06
+pset,wire_length_um,3.34347e+06

@@ -8,50 +8,51 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r09_routed.png)
+![pset after routing](runs/r10_routed.png)
 
-Run r09 after routing: an L outline with the link receiver's notch in the
+Run r10 after routing: an L outline with the link receiver's notch in the
 north-east, both lanes' tables stacked on the west side with the lane
 logic in the column beside them, the four delay-line SRAMs in the
 south-east arm and the finders' band under the notch. The route is still a
-dirty one, with shorts where the global router overflowed, mostly in the
-lane column.
+dirty one. The wires drawn inside the notch are a fault of this run, where
+the global route sent a few nets through it.
 
 ## Targets and results
 
-Figures come from run r09 unless a row says otherwise: the flow of commit
-e114013 on the RTL of commit 818909b, which is frozen, and the whole
+Figures come from run r10 unless a row says otherwise: the flow of commit
+bddb631 on the RTL of commit 818909b, which is frozen, and the whole
 sign-off run on its database and GDS (records in `runs/`). The block is
 **not signed off**. With the pending list (`signoff/pending`), which has a
 row for every failing check and for each of the project's own misses, the
-whole run ends in SIGNOFF OPEN (24 passed; routing, antenna, drc, lvs,
-slack and electrical open).
+whole run ends in SIGNOFF OPEN (23 passed; routing, antenna, drc, lvs,
+slack, clocks and electrical open).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.816 ns at sign-off, 77 of 11,491 endpoints (miss); +0.812 ns after placement; +0.526 ns after the trees | r09 |
-| scan shift, setup at ss | 40 ns, slack >= 0 | -0.676 ns, 5 endpoints, the handshake's held address into the fabric's read-data register (miss) | r09 |
-| hold at ss, tt and ff | >= 0 | +0.312, +0.070 and +0.010 ns | r09 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r09, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r09, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r09, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | r09, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r09, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r09, `make check-mutants` |
-| timing exceptions match their reasons | each one | all ten, in both modes (847 and 5,576 excepted endpoints) | r09, `make check-exceptions` |
-| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 62,329 placed | r09 |
-| starting utilization | 45% | 38.0% (miss, listed as pending: 45% does not route) | r07, r09, project check |
-| die area (bounding box) | <= 3.903 mm2 | 3.860 mm2 (2035.96 x 1895.84 um) | r09, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r09, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 3.975 ns at the latest sink (miss) | r09, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 141.6 ps | r09, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | 0.445 ns | r09, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 45.8% of 39.2 mm, 17.8 mm on met3 (miss); 12 signal nets above met4 | r09, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 4,494 tracks after the trees (miss) | r09 |
-| static IR drop per rail | <= 3% | 0.071% at 134.9 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r09, `signoff` ir |
-| slew and capacitance | 0.9 ns, library limits | 1,194 and 90 pins over at ss (miss) | r09, `signoff` electrical |
-| DRC, LVS, antennas | clean | 6,842 DRC markers in 17 rules, 443 shorts, 950 antenna nets (miss) | r09 |
-| no control output unknown after reset (four-state) | none | none | r09, `make check-reset` |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -2.533 ns at sign-off, 139 of 11,491 endpoints, worst on the handshake's held address (miss); +0.812 ns after placement; +0.526 ns after the trees | r10 |
+| scan shift, setup at ss | 40 ns, slack >= 0 | -2.533 ns, 6 endpoints, the same path (miss) | r10 |
+| hold at ss, tt and ff | >= 0 | -0.101 ns at tt and -0.117 ns at ff, 20 and 35 endpoints (miss) | r10 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r10, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r10, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r10, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | r10, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r10, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r10, `make check-mutants` |
+| timing exceptions match their reasons | each one | all ten, in both modes | r10, `make check-exceptions` |
+| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 62,329 placed | r10 |
+| starting utilization | 45% | 38.0% (miss, listed as pending: 45% does not route) | r07, r10, project check |
+| die area (bounding box) | <= 3.903 mm2 | 3.860 mm2 (2035.96 x 1895.84 um) | r10, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r10, `make check-scan` |
+| clock insertion delay, ss | <= 3.5 ns | 4.111 ns at the latest sink (miss; r09 3.975 ns) | r10, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 143.7 ps | r10, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.742 ns, 4 of 388 port registers over (miss; r09 0.445 ns) | r10, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 70.8% of 41.6 mm, 8.9 mm on met3 (miss; r09 45.8%); 184 signal nets above met4 (r09 12) | r10, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 13,966 tracks after the trees, with met1 and met2 counted at the capacity that the detailed router finds (miss) | r10 |
+| detailed-route markers | 0 | 18,400 after ten iterations (r09 27,847 after eight) | r10 |
+| static IR drop per rail | <= 3% | 0.071% at 135.1 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r10, `signoff` ir |
+| slew and capacitance | 0.9 ns, library limits | 1,427 and 109 pins over at ss (miss) | r10, `signoff` electrical |
+| DRC, LVS, antennas | clean | 5,556 DRC markers in 12 rules, 296 shorts, 21,670 wires touching the SRAMs' inner met1, 996 antenna nets (miss) | r10 |
+| no control output unknown after reset (four-state) | none | none | r10, `make check-reset` |
 
 ## Status
 
@@ -60,7 +61,8 @@ table (`doc/design_review.rst`, R1 to R16), the full RTL, frozen at commit
 818909b, the reference model and the self-checking testbench with its
 twelve runs, the constraints of both modes and the check of their
 exceptions, the flow from synthesis to GDS with a routed ECO stage, the
-designed clock trees (clock-pin slew, port skew and hold now pass), the
+designed clock trees (clock-pin slew passes; port skew and hold passed in
+r09 and miss again in r10), the
 hand-off views (`make handoff`, with the LEF abstract and the slow-corner
 model committed in `views/`), the integration notes
 (`doc/integration.rst`), the proofs of the three surviving mutants
@@ -72,19 +74,27 @@ arrangement at 45% to 36,266 overflowing tracks before scan, repair and
 the trees. The flow therefore starts at 38% (bounding box still within
 the die-area goal), which is listed as pending. Only arrangements of r06's
 topology have been tried, and the RTL change in the lanes that the
-fallback asks for has not been made. At 38% the global route still
-overflows after the trees (4,494 tracks in r09, after the trials of r09
-moved the placement density to 0.68), so r09 is a dirty route. The
-routing, DRC, LVS and antenna misses follow from it, and the setup and slew
-misses lie on its detours, which the ECO stage does not repair on a dirty
-database. The
-routed insertion delay (3.975 ns) and the trunk's share of met4 and met5
-(45.8%) miss their targets, with the trunk's horizontal legs on met3. The
-reviews of the floorplan (R17 to R25) and of the clock entry (R26, R27) are
-in `doc/design_review.rst`. Next: the trunk's legs kept on met5, the
-overflow in lane 1's read channel and the lane column, a clean route, the
-ECO stage, and the burn-down by class. Release 1.0 is not made, since
-closure has no final whole run.
+fallback asks for has not been made. At 38% the route is still dirty. In
+r10 the global router counts met1 and met2 at the capacity that the
+detailed router finds, and the detailed route ended with 18,400 markers
+after ten iterations (r09: 27,847 after eight). The lane column lost
+almost half of its markers, and the channels beside the tables and the
+delay SRAMs gained some. The routing, DRC, LVS and antenna misses follow from the dirty
+route, and the setup, hold and slew misses lie on its detours, which the
+ECO stage does not repair on a dirty database. The trunk's horizontal legs
+now lie on met5 (70.8% of the trunk on met4 and met5, against 45.8%), but
+the routed insertion delay (4.111 ns) and the port-register skew
+(0.742 ns) got worse, and that is not yet traced. Two faults are new in
+r10: a few nets routed through the notch, where the global route's zero
+capacity starts only 15 um inside its edges, and 184 signal nets with wire
+on met5 in the openings around the trunk. The reviews of the floorplan
+(R17 to R25) and of the clock entry (R26, R27) are in
+`doc/design_review.rst`. Next: the notch closed to the global route up to
+its edges, met5 opened only in the strap gap that a trunk leg uses, the
+tree's branch kept off the notch's edge, the congestion in the lane
+column's junction and the tables' channels, a clean route, the ECO stage,
+and the burn-down by class. Release 1.0 is not made, since closure has no
+final whole run.
 
 ## Tools
 
@@ -104,9 +114,9 @@ synthesis, floorplan, power grid and global placement with the project's
 floorplan check, the four-state reset check on the synthesized netlist
 (each check also on a deliberately broken copy, which must fail), and
 `signoff run signoff/pset.toml --early` on the placed database. On 4
-threads it took 21 minutes for commit 344f475, and 26 minutes for commit
-ccea6ea while a whole sign-off run shared the machine, against a goal of
-about 20. The bench, coverage and mutant runs, which run in parallel, take
+threads it took 21 minutes for commit 344f475, and 22 minutes for commit
+bddb631 while a routed run shared the machine, against a goal of about
+20. The bench, coverage and mutant runs, which run in parallel, take
 most of it.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,

@@ -89,7 +89,9 @@ On the floorplan of f8cca89 (38%, placement of a scratch run with 7 threads) the
 
 Trunk nets (clock nets that clock no register, SRAM or clock gate) take the clock layer range met4 to met5 in the global router, while leaves and signals stay on met1 to met4. After global routing they get the `clock_trunk` rule of double width and spacing on met4 and met5. Set before global routing, the rule made the router drop it again net by net in its congestion rounds.
 
-Global routing does not converge on this floorplan, and the route stage stops there. The table gives the global router's final reports on r03's clock-tree database (about 65,000 nets). Later settings and r06's figures are in `runs/`.
+The global router's capacity is cut by 0.40 on met1 and 0.20 on met2, which also carry the pin access, and not at all on met3 and met4 (`global_route_setup` in `scripts/load.tcl`). With 0.15 and 0.05, r09's global route showed no overflow in the lane column while its detailed route left most of its shorts there on met1, and met3 and met4 stayed below 40% used. The higher figures make the global route report about three times the overflow, but the detailed router ended its second iteration with 11% fewer markers, and ten iterations with 18,400 against r09's 27,847 after eight. They also sent a few nets through the notch, whose zero capacity starts 15 um inside its edges (`runs/r10_routed_pass.rst`).
+
+Global routing did not converge on the floorplans of r03 to r06. The table gives the global router's final reports on r03's clock-tree database (about 65,000 nets). Later settings and r06's figures are in `runs/`.
 
 | layer adjustments met1 to met4 | rounds | met1 | met2 | met3 | met4 | overflow |
 |---|---|---|---|---|---|---|
@@ -101,7 +103,7 @@ Most of the overflow is not in the open core. Of the 34,000 overflowing tracks t
 
 Detailed routing starts only from a global route without overflow, unless `PSET_ROUTE_OVERFLOW=allow` is given. It then goes on with overflow, capped at `PSET_ROUTE_ITERATIONS` iterations and without antenna repair, which gave the dirty routed database of r06. The script gives the trunk nets their rule, repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30`), routes, places filler cells and runs `global_connect`. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
 
-The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 over every gcell that no trunk guide covers, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`).
+The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 over every gcell that no trunk guide covers, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`). Each guide opens two gcells around it. With the guide's own gcell alone (6.9 um), a 3.2 um trunk with its doubled spacing had no legal met5 track, and r09 drew 18 mm of the trunk on met3. The wider openings also let 184 signal nets onto met5 in r10.
 
 ## Routed ECO
 
