@@ -12,17 +12,17 @@ Where r09's route failed
 The detailed router's last report of r09 (17,368 marker boxes) was binned
 over the die in 50 um squares and laid over the cell density of the same
 squares. The markers do not follow the density. The column between the
-tables and the delay SRAMs is 0.55 to 0.80 full over its whole height, but
-about 10,000 of the boxes lie between y = 900 and 1,300 um, where lane 0's score
-and selection logic meets the mask's outputs to the second finder row and
-the table channel between the lanes. A square at 0.72 to 0.82 further south
-(x = 800 um, y = 700 um) has none. A second group lies in the front band
+tables and the delay SRAMs is 0.5 to 0.9 full over its whole height, but
+about 10,000 of the boxes lie between y = 900 and 1,300 um, where lane
+0's score and selection logic meets the mask's outputs to the second finder row and
+the table channel between the lanes. Squares at 0.72 to 0.82 further
+south, around x = 800 um and y = 700 um, have none. A second group lies in the front band
 under the notch's south edge (x = 1,250 to 1,350 um), whose rows next to
 the strip pins are 0.90 to 0.99 full.
 
 The marker sources in the first group are lane 0's ``u_score`` nets in
-10,790 of the entries, and more than half of the markers are on met1. The global
-route had shown no overflow there, and it used only 39% of met3 and met4
+10,790 of the entries, and more than half of the markers are on met1.
+The global route had shown no overflow there, and it used only 39% of met3 and met4
 over the whole die. Its met1 capacity in the dense rows was taken as 85%
 of the tracks (adjustment 0.15), more than the pin access leaves to the
 detailed router.
@@ -30,8 +30,8 @@ detailed router.
 The clock trunk's horizontal legs had guides on met5, but were drawn on
 met3. A met5 guide is one gcell (6.9 um) tall, and the routing stage opens
 met5 only over the trunk's guides. A 3.2 um trunk needs its doubled
-spacing on both sides, 9.6 um in all, so no met5 track inside the opening
-was legal, and the router took the next horizontal layer down.
+spacing on both sides, so the opening could not hold it, and the router
+took the next horizontal layer down. The trial v2 below bears this out.
 
 Trials on r09's trees
 ---------------------
