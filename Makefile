@@ -149,14 +149,16 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 		$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Routing, fill and the final database
-# PSET_ROUTE_OVERFLOW=allow lets detailed routing start from a global route
-# with overflow, capped at PSET_ROUTE_ITERATIONS, for a dirty first pass.
-PSET_ROUTE_OVERFLOW ?= stop
+# PSET_ROUTE_OVERFLOW is the most global-route overflow, in tracks, from
+# which detailed routing starts and runs to its end; 3,000 covers the about
+# 2,400 tracks that r11's 30% outline leaves after the trees. "allow" starts
+# from any overflow, capped at PSET_ROUTE_ITERATIONS, for a dirty first pass.
+PSET_ROUTE_OVERFLOW ?= 3000
 PSET_ROUTE_ITERATIONS ?= 64
 export PSET_ROUTE_OVERFLOW PSET_ROUTE_ITERATIONS
 
 $(OUT)/route.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$(OUT)/cts.odb $(COMMON_TCL) flow/scripts/route.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ROUTE_OVERFLOW) $(PSET_ROUTE_ITERATIONS))
+	$(call stamp,$(OUT)/cts.odb $(COMMON_TCL) flow/scripts/route.tcl flow/scripts/guides.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ROUTE_OVERFLOW) $(PSET_ROUTE_ITERATIONS))
 
 $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 	@mkdir -p $(FINAL)
@@ -165,7 +167,7 @@ $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 
 # Routed ECO: repair on extracted parasitics, antennas, fill
 $(OUT)/eco.stamp: $(FINAL)/5_2_route.odb FORCE
-	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) flow/scripts/eco.tcl $(CONSTRAINTS) $(SRAM_VIEWS))
+	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) flow/scripts/eco.tcl flow/scripts/guides.tcl $(CONSTRAINTS) $(SRAM_VIEWS))
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/eco.stamp
 	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \

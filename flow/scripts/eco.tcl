@@ -1,5 +1,6 @@
 # pset routed ECO: timing and electrical repair on extracted parasitics, then antennas
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] guides.tcl]
 
 load_design $::env(PSET_IN)
 set ::clock_tree_built 1
@@ -14,15 +15,14 @@ if {$trunk_rule eq "NULL"} {
   error "the routed database has no clock_trunk rule"
 }
 
-# A dirty route, one that went on from a global route with overflow or that
-# the detailed router left with violations, is passed on unchanged: each
-# incremental route on such a database reruns the whole detailed route.
-set congestion_report [file join $reports congestion.rpt]
+# A dirty route, one that the detailed router left with violations, is
+# passed on unchanged: each incremental route on such a database reruns the
+# whole detailed route. Overflow that the global route left and the detailed
+# router cleared does not count.
 set route_drc [file join $reports route_drc.rpt]
-set dirty [expr {([file exists $congestion_report] && [file size $congestion_report] > 0) || \
-  ([file exists $route_drc] && [file size $route_drc] > 0)}]
+set dirty [expr {[file exists $route_drc] && [file size $route_drc] > 0}]
 if {$dirty} {
-  puts "the route is dirty ($congestion_report, $route_drc): no ECO, the database is passed on"
+  puts "the route is dirty ($route_drc): no ECO, the database is passed on"
   write_db $::env(PSET_OUT)
   write_def [file rootname $::env(PSET_OUT)].def
   exit
@@ -115,6 +115,7 @@ dict for {name net} $touched {
 }
 puts "$changed_cells cells new, resized or moved, $rewired nets unrouted"
 global_route -end_incremental -allow_congestion
+notch_detours
 global_connect
 
 # Detailed route of the changed nets, with met5 kept for the trunks
@@ -140,6 +141,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+  notch_detours
   check_placement
   route_changes
 }
