@@ -149,10 +149,12 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 		$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Routing, fill and the final database
-# PSET_ROUTE_OVERFLOW is the most global-route overflow, in tracks, from
-# which detailed routing starts and runs to its end; 3,000 covers the about
-# 2,400 tracks that r11's 30% outline leaves after the trees. "allow" starts
-# from any overflow, capped at PSET_ROUTE_ITERATIONS, for a dirty first pass.
+# PSET_ROUTE_OVERFLOW is the most global-route overflow, in tracks summed
+# over the router's congestion report, from which detailed routing starts
+# and runs to its end. That report counts each overflowing gcell once per
+# direction: 202 tracks in r11's full pass, whose router reported a total of
+# 2,375 over all layers. "allow" starts from any overflow, capped at
+# PSET_ROUTE_ITERATIONS, for a dirty first pass.
 PSET_ROUTE_OVERFLOW ?= 3000
 PSET_ROUTE_ITERATIONS ?= 64
 export PSET_ROUTE_OVERFLOW PSET_ROUTE_ITERATIONS

@@ -19,13 +19,14 @@ Outline
 Coordinates are in microns, with the origin at the south-west corner of the
 block as it sits in R0.
 
-The outline is sized so that cells fill 38% of the core that is left once
+The outline is sized so that cells fill 30% of the core that is left once
 the notch and the SRAMs with their halos are taken out. The requirement is
-45%, but the best 45% arrangement of the r07 trials still overflowed global
-routing by 36,266 tracks. The block therefore starts at 38%, and the 45%
-requirement stays open and is listed as pending in the sign-off
-("Gypsum-PSET design plan", section Floorplan). The bounding box stays
-within the die-area goal of 3.903 mm2.
+45%, but three arrangements overflowed global routing there, and at 38% the
+global route still overflowed by about 14,000 tracks after scan and the
+trees (r11). The block therefore starts at 30%, and both the 45%
+requirement and the die-area goal, which this outline misses by 5.3%, stay
+open and are listed as pending in the sign-off ("Gypsum-PSET design plan",
+section Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +34,15 @@ within the die-area goal of 3.903 mm2.
    * - item
      - coordinates
    * - bounding box (the LEF ``SIZE``)
-     - 2035.96 x 1895.84, 3.860 mm2
+     - 2167.98 x 1895.84, 4.110 mm2
    * - L polygon
-     - (0, 0), (0, 1895.84), (1035.92, 1895.84), (1035.92, 1074.40),
-       (2035.96, 1074.40), (2035.96, 0), 3.038 mm2
+     - (0, 0), (0, 1895.84), (1167.94, 1895.84), (1167.94, 1074.40),
+       (2167.98, 1074.40), (2167.98, 0), 3.289 mm2
    * - notch
-     - (1035.92, 1074.40) to (2035.96, 1895.84), 1000.04 x 821.44
+     - (1167.94, 1074.40) to (2167.98, 1895.84), 1000.04 x 821.44
    * - core
-     - (5.52, 5.44) to (2030.44, 1890.40), less the notch grown by the core
-       margin from (1030.40, 1068.96)
+     - (5.52, 5.44) to (2162.46, 1890.40), less the notch grown by the core
+       margin from (1162.42, 1068.96)
    * - obstructions in the database
      - the wells and every routing and cut layer from li1 to met5 over the
        notch
@@ -56,9 +57,10 @@ Pins
 
 Every signal pin sits on the outline with its centre on a routing track.
 Pins on the horizontal edges are met2 (0.14 x 0.49), and pins on the vertical
-edges are met3 (0.8 x 0.3). The strip, calorimeter and AHB-Lite pins are
-packed at 2.76 um (met2) and 2.72 um (met3), while the candidates and the
-test ports are spread along their part of the edge. The spans give the first
+edges are met3 (0.8 x 0.3). The strip, calorimeter, candidate and AHB-Lite
+pins are packed at 2.76 um (met2) and 2.72 um (met3), while the test ports
+are spread along their part of the edge. The candidate pins sit at the foot
+of the lane logic, between the lower tables and the delay SRAMs. The spans give the first
 and last pin centre.
 
 .. list-table::
@@ -72,37 +74,37 @@ and last pin centre.
    * - south, y = 0
      - ``cand1_valid``, ``cand1_word[31:0]``
      - met2
-     - x 25.53 to 357.19
+     - x 733.01 to 821.33
    * - south
      - ``cand0_valid``, ``cand0_word[31:0]``
      - met2
-     - x 367.31 to 698.97
+     - x 824.09 to 912.41
    * - south
      - ``rst_core_n``, ``clk_core``, ``clk_fabric``, ``rst_fabric_n``
      - met2
-     - x 1015.45, 1020.97, 1026.95, 1032.47
+     - x 1081.69, 1087.21, 1092.73, 1098.25
    * - south
      - AHB-Lite inputs, then ``ahb_hreadyout``, ``ahb_hresp``,
        ``ahb_hrdata[31:0]``
      - met2
-     - x 1048.57 to 1313.53
+     - x 1114.81 to 1379.77
    * - south
      - ``scan_enable``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - met2
-     - x 1346.19 to 1991.11
+     - x 1412.43 to 2120.83
    * - west, x = 0
      - ``calo1_valid``, ``calo1_position[8:0]``, ``calo1_energy[7:0]``
      - met3
-     - y 459.34 to 505.58
+     - y 460.02 to 506.26
    * - west
      - ``calo0_valid``, ``calo0_position[8:0]``, ``calo0_energy[7:0]``
      - met3
-     - y 1390.94 to 1437.18
+     - y 1391.62 to 1437.86
    * - notch south, y = 1074.40
      - ``bx_start``, ``strip_valid``, ``strip_plane``, ``strip_hits[127:0]``
      - met2
-     - x 1041.67 to 1400.01
-   * - notch west, x = 1035.92
+     - x 1173.69 to 1532.03
+   * - notch west, x = 1167.94
      - ``strip_hits[255:128]``
      - met3
      - y 1080.18 to 1425.62
@@ -116,14 +118,15 @@ Clocks
 ------
 
 Both clocks enter on the south edge at the centre, ``clk_core`` at
-x = 1020.97 and ``clk_fabric`` at x = 1026.95. Each pin drives a clkbuf_16
+x = 1087.21 and ``clk_fabric`` at x = 1092.73. Each pin drives a clkbuf_16
 beside it, which drives the long wire to its tree's root.
 
 ``clk_core`` reaches every core register, the clock gates of the lanes and
 the mask, and both ports of all eight SRAMs. Its tree is built in three
-levels. The port buffer drives a 951 um stem to the top node of an H-tree
-of clkinv_16 inverters, which splits the core into regions and passes six
-inverters on the way to each of 109 clkbuf_16 taps in 46 regions. Each tap
+levels. The port buffer drives a 954 um stem to the top node of an H-tree
+of clkinv_16 inverters, which splits the core into 8 x 8 regions of 270 x
+236 um and passes six inverters on the way to each of 126 clkbuf_16 taps
+in 45 regions (107 placed, 19 of them split in two for slew). Each tap
 drives the leaf clusters of its region, and each clock gate is copied into
 every cluster that it serves, so that no gated net leaves its region. The
 trunk nets take a rule of double width and spacing on met4 and met5.

@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
 # otherwise passes over the nets that case analysis holds constant.
 remove_fillers
 global_route_setup
+set trunk_nets [trunk_rule_off $trunk_rule]
 global_route -start_incremental -allow_congestion
 set locked {}
 foreach inst [$block getInsts] {
@@ -116,6 +117,7 @@ dict for {name net} $touched {
 puts "$changed_cells cells new, resized or moved, $rewired nets unrouted"
 global_route -end_incremental -allow_congestion
 notch_detours
+trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 
 # Detailed route of the changed nets, with met5 kept for the trunks
@@ -140,8 +142,10 @@ for {set round 0} {$round < 3} {incr round} {
   if {$antenna_nets == 0} {
     break
   }
+  set trunk_nets [trunk_rule_off $trunk_rule]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
   notch_detours
+  trunk_rule_on $trunk_rule $trunk_nets
   check_placement
   route_changes
 }

@@ -288,3 +288,24 @@ proc notch_detours {} {
   }
   puts "[llength $redrawn] nets redrawn around the notch ([lrange $redrawn 0 3]), $dropped guide cells dropped, $added added"
 }
+
+# The trunk rule taken off its nets around an incremental global route, which
+# otherwise drops it net by net where gcells overflow (GRT-0273), and put
+# back for the detailed router
+proc trunk_rule_off {rule} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      $net setNonDefaultRule NULL
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc trunk_rule_on {rule nets} {
+  foreach net $nets {
+    $net setNonDefaultRule $rule
+  }
+  puts "[llength $nets] trunk nets under the [$rule getName] rule again"
+}

@@ -35,10 +35,11 @@ write_db [file join [file dirname $::env(PSET_OUT)] 5_1_grt.odb]
 # Detailed routing starts only from a global route whose overflow, summed
 # over the congestion report that the router leaves when some remains, is
 # within PSET_ROUTE_OVERFLOW tracks (0 by default, "allow" for any). The
-# detailed router then runs to its end and the antennas are repaired. On
-# r11's 30% outline about 2,400 tracks were left after the trees, and a
-# trial from there converged (50,129 markers after the first iteration, 414
-# after the fourteenth). Over the limit with "allow", the iterations are
+# detailed router then runs to its end and the antennas are repaired. The
+# report counts an overflowing gcell once per direction: r11's full pass
+# left 202 tracks by that count (2,375 in the router's total over all
+# layers), and a trial from a like route converged (50,129 markers after
+# the first iteration, 414 after the fourteenth). Over the limit with "allow", the iterations are
 # capped at PSET_ROUTE_ITERATIONS and the antennas left unrepaired, because
 # at 150,000 tracks the incremental global route after one round of repair
 # did not end within an hour (r05); that database is a dirty one.
@@ -79,12 +80,23 @@ if {$overflow_limit eq "allow" && $overflow_left > 0} {
   puts "overflow allowed: detailed routing capped at $route_iterations iterations, antennas not repaired"
 }
 
+# Antennas
+set antenna_start [clock seconds]
+if {$antenna_repair} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  notch_detours
+  check_placement
+  puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
+}
+
 # Clock trunks
 # Nets of the trees that clock no register, SRAM or clock gate are trunk
 # nets. The global router kept them on met4 and met5, the clock layer range;
 # they take double width and spacing there for the detailed router. Set
 # before global routing, the rule made the global router drop it again net
-# by net in its congestion rounds.
+# by net in its congestion rounds, and set before antenna repair, its
+# incremental route dropped it on 21 trunk nets (GRT-0273, r11), so it is
+# set after both.
 create_ndr -name clock_trunk -width {met1:met3 *1 met4:met5 *2} -spacing {met1:met3 *1 met4:met5 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
@@ -114,15 +126,6 @@ foreach net [$block getNets] {
   }
 }
 puts "$trunk_nets trunk nets under the clock_trunk rule"
-
-# Antennas
-set antenna_start [clock seconds]
-if {$antenna_repair} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  notch_detours
-  check_placement
-  puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
-}
 
 # Trunk guides
 # A trunk net's guides are drawn again as a comb: met5 across the columns of
