@@ -143,7 +143,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   set trunk_nets [trunk_rule_off $trunk_rule]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
   notch_detours
   trunk_rule_on $trunk_rule $trunk_nets
   check_placement

@@ -81,9 +81,12 @@ if {$overflow_limit eq "allow" && $overflow_left > 0} {
 }
 
 # Antennas
+# The repair's own incremental global route stopped with GRT-0232 on the
+# overflow that the global route had left (r11), so it may go on with it,
+# like the global route itself.
 set antenna_start [clock seconds]
 if {$antenna_repair} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
   notch_detours
   check_placement
   puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
