@@ -309,3 +309,45 @@ proc trunk_rule_on {rule nets} {
   }
   puts "[llength $nets] trunk nets under the [$rule getName] rule again"
 }
+
+# Gcells whose centre lies inside an SRAM, whose obstructions cover met1 to
+# met4
+proc macro_gcells {grid} {
+  set cells [dict create]
+  set xs [dict get $grid xs]
+  set ys [dict get $grid ys]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x 0} {$x < [dict get $grid columns]} {incr x} {
+      set centre_x [expr {([lindex $xs $x] + [lindex $xs $x+1]) / 2}]
+      if {$centre_x <= [$box xMin] || $centre_x >= [$box xMax]} {
+        continue
+      }
+      for {set y 0} {$y < [dict get $grid rows]} {incr y} {
+        set centre_y [expr {([lindex $ys $y] + [lindex $ys $y+1]) / 2}]
+        if {$centre_y > [$box yMin] && $centre_y < [$box yMax]} {
+          dict set cells [list $x $y] 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# True when no node of a guide lies in the notch and none below met5 lies
+# in an SRAM's gcells
+proc legs_clear {grid macro_cells met4 nodes} {
+  foreach node $nodes {
+    lassign $node level x y
+    if {[in_notch $grid $x $y]} {
+      return 0
+    }
+    if {$level <= $met4 && [dict exists $macro_cells [list $x $y]]} {
+      return 0
+    }
+  }
+  return 1
+}

@@ -137,6 +137,11 @@ puts "$trunk_nets trunk nets under the clock_trunk rule"
 # stepped from row to row, and the detailed router left 7.2 mm of the met5
 # bands along them empty, where 21 signal nets took met5 (r10's placement).
 # A gap's middle track takes one trunk at a time, since two do not fit.
+# A comb is drawn only where no node lies in the notch and no met4 leg
+# crosses an SRAM, whose obstructions cover met1 to met4. Legs drawn across
+# the tables left 810 of the 1,864 markers of r12's capped route as shorts
+# between 19 trunk nets and the SRAMs or their supply rings. A net without
+# such a track keeps the global route's guides.
 proc trunk_guides {rule} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -150,6 +155,7 @@ proc trunk_guides {rule} {
   set xs [dict get $grid xs]
 
   set straps [met5_straps]
+  set macro_cells [macro_gcells $grid]
 
   # Pins, driver first, and the middle tracks of the strap gaps across them
   set combs {}
@@ -215,6 +221,9 @@ proc trunk_guides {rule} {
         }
       }
       set tracks {}
+      if {![legs_clear $grid $macro_cells $met4 $nodes]} {
+        set nodes {}
+      }
     }
     foreach track $tracks {
       set free 1
@@ -243,13 +252,7 @@ proc trunk_guides {rule} {
           lappend comb [list $level $x $y]
         }
       }
-      set clear 1
-      foreach node $comb {
-        if {[in_notch $grid {*}[lrange $node 1 2]]} {
-          set clear 0
-        }
-      }
-      if {$clear} {
+      if {[legs_clear $grid $macro_cells $met4 $comb]} {
         set nodes $comb
         dict lappend taken $track [list $first $last]
         break
@@ -274,6 +277,9 @@ trunk_guides $trunk_rule
 set keep_outs [met5_keep_out $trunk_rule]
 
 # Detailed route
+# A report left by an earlier run would make the ECO stage take this route
+# for a dirty one.
+file delete -force [file join $reports route_drc.rpt]
 set route_start [clock seconds]
 set_routing_layers -signal met1-met5 -clock $trunk_layers
 detailed_route -output_drc [file join $reports route_drc.rpt] \
