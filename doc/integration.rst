@@ -9,8 +9,8 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is that of runs r09 and r10, and the figures
-are those of run r10, whose route is still a dirty one. The block is **not signed off**, and the items
+The floorplan described here is the 30% outline of runs r11 and r12, and
+the figures are those of run r12, whose route is still a dirty one. The block is **not signed off**, and the items
 under `Open items`_ are still to be closed.
 
 Outline
@@ -139,9 +139,9 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_. In r10 the spread of
-``clk_core``'s port registers is 0.742 ns at ss, over the 0.5 ns that the
-specification allows (r09: 0.445 ns), on a route that is still a dirty
+those paths. Both figures are in `Routed figures`_. In r12 the spread of
+``clk_core``'s port registers is 0.585 ns at ss, over the 0.5 ns that the
+specification allows (r10: 0.742 ns), on a route that is still a dirty
 one. For
 static timing the Liberty model carries the insertion delay of each clock
 pin as its minimum and maximum clock tree path.
@@ -187,19 +187,21 @@ met4 straps at a pitch of 27.14 um and met5 straps at 27.2 um, and none of
 it enters the notch. Over each SRAM, the met5 straps that cross it tie the
 macro's ``vccd1`` and ``vssd1`` supply pins. The block's supply pins are the
 met5 straps themselves, horizontal and 1.6 um wide, alternating between the
-nets every 13.6 um, from x = 5.52 to 2030.44 below the notch and to 1034.32
+nets every 13.6 um, from x = 5.52 to 2162.46 below the notch and to 1166.34
 above it. ``VDD`` has 69 of these straps, the lowest from y = 31.84 to 33.44,
 and ``VSS`` has 69, the lowest from y = 18.24 to 19.84. ``VDD`` has one more
 met5 strap off this pitch, from y = 11.10 to 12.70, below the lowest ``VSS``
-strap. It runs in pieces from x = 5.52 to 2014.68, with a gap from 739.10 to
-981.76, and is a pin like the others. The met4 straps are not pins, and the
+strap. It runs in four pieces from x = 5.52 to 2150.38, with gaps from
+437.36 to 438.96, 576.26 to 577.86 and 739.10 to 1117.46, and each piece is
+a pin shape like the straps (73 shapes for ``VDD``, 69 for ``VSS``). The met4
+straps are not pins, and the
 abstract's obstruction covers them.
 
 The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
 will short to the other net.
 
-The IR figure of r10 feeds each rail over all of its met5 pin shapes with an
+The IR figure of r12 feeds each rail over all of its met5 pin shapes with an
 ideal supply, which is the best case. It says little until the real bump or
 pad positions are known and given to sign-off as sources. The budget is 3%
 of 1.8 V (54 mV) per rail for this level.
@@ -258,7 +260,7 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r10 every port path meets its budget at ss, tt and ff (see `Routed
+In r12 every port path meets its budget at ss, tt and ff (see `Routed
 figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
@@ -279,7 +281,7 @@ no chain ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length (r10)
+     - length (r12)
    * - 0 to 14
      - ``clk_core``
      - 326 or 327 flops each
@@ -307,8 +309,7 @@ constraints of the flow's own files. ``make handoff-check-broken`` shows
 each of these checks failing on a copy that is wrong on purpose. The LEF and
 the Liberty model are also committed under ``views/``, and every whole
 sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there. The committed model is
-r10's, and the LEF has not changed since r09.
+handoff-views`` copies a checked pair there. The committed pair is r12's.
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +367,13 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-Every figure below comes from run r10 ("r10: trunk legs on met5,
-global-route capacity and the third routed pass"), which took the frozen
-RTL through the flow of commit bddb631 to a dirty route, and from its whole
-sign-off run, unless its source says otherwise. "Hand-off" marks figures read from the
-hand-off views, one corner in a session (``make port-report``, with the
-hand-off SDC and each corner's SPEF). Figures that rest on the SRAMs'
-typical-only Liberty views are marked as estimates.
+Every figure below comes from run r12 ("r12: the first routed pass at
+30%"), which took the frozen RTL through the flow of commit 6fc3a88 to a
+dirty route capped at eight detailed-route iterations, and from its whole
+sign-off run, unless its source says otherwise. "Hand-off" marks figures
+read from the hand-off views, one corner in a session (``make
+port-report``, with the hand-off SDC and each corner's SPEF). Figures that
+rest on the SRAMs' typical-only Liberty views are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -382,59 +383,59 @@ typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 3.618 ns at ss, 2.055 ns at tt, 1.389 ns at ff
-     - r10 sign-off
+     - 3.122 ns at ss, 1.765 ns at tt, 1.203 ns at ff
+     - r12 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 0.742 ns at ss, 4 of 388 port registers over (r09: 0.445 ns)
-     - r10 sign-off
+     - 0.585 ns at ss, 3 of 385 port registers over; 0.314 ns at tt and
+       0.203 ns at ff
+     - r12 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 0.853 ns at ss, 0.481 ns at tt, 0.324 ns at ff
-     - r10 sign-off
+     - 0.986 ns at ss, 0.555 ns at tt, 0.370 ns at ff
+     - r12 sign-off
    * - insertion delay in the model, rising edge, ss with derates
-     - ``clk_core`` 2.482 to 4.336 ns, ``clk_fabric`` 0.678 to 0.824 ns
+     - ``clk_core`` 2.180 to 3.704 ns, ``clk_fabric`` 0.751 to 0.969 ns
      - hand-off model
    * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
        3.5 ns at the latest)
-     - 2.826 ns (an SRAM clock pin, estimate), 4.111 ns, mean 3.599 ns
-     - r10, ``make check-clock``, with the platform's extraction rules
+     - 2.500 ns, 3.561 ns, mean 3.134 ns
+     - r12, ``make check-clock``, with the platform's extraction rules
    * - clock-pin slew at tt (limit 150 ps)
-     - 143.7 ps
-     - r10 sign-off
+     - 133 ps
+     - r12 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 70.8% of 41,563 um
-     - r10, ``make check-trunk``
+     - 73.3% of 38,139 um
+     - r12, ``make check-trunk``
    * - setup at ss
-     - -2.533 ns in func, 139 of 11,491 endpoints, and in shift, 6
-       endpoints, worst on the handshake's held address into the fabric's
-       read-data register
-     - r10 sign-off
+     - -0.393 ns in func, 24 of 11,484 endpoints, worst from lane 1's
+       position table into its read-word register (estimate); +0.107 ns in
+       shift
+     - r12 sign-off
    * - hold
-     - +0.006 ns at ss, -0.101 ns at tt, -0.117 ns at ff, from lane 1's
-       table words into lane 0's scan inputs
-     - r10 sign-off
+     - +0.432 ns at ss, +0.143 ns at tt, +0.045 ns at ff
+     - r12 sign-off
    * - worst input setup slack at ss
-     - strip +3.085 ns, calorimeter +2.637 ns, AHB-Lite +8.135 ns,
-       ``scan_in`` +2.190 ns
+     - strip +3.493 ns, calorimeter +2.662 ns, AHB-Lite +8.105 ns,
+       ``scan_in`` +0.635 ns
      - hand-off
    * - worst output setup slack at ss
-     - candidates +4.253 ns, AHB-Lite +8.715 ns, ``scan_out`` +2.060 ns
+     - candidates +4.755 ns, AHB-Lite +8.484 ns, ``scan_out`` +2.351 ns
      - hand-off
    * - worst input hold slack at ff
-     - strip +0.075 ns, calorimeter +0.123 ns, AHB-Lite +0.253 ns,
-       ``scan_in`` +0.065 ns
+     - strip +0.174 ns, calorimeter +0.291 ns, AHB-Lite +0.170 ns,
+       ``scan_in`` +0.155 ns
      - hand-off
    * - worst output hold slack at ff
-     - candidates +0.186 ns, AHB-Lite +0.257 ns, ``scan_out`` +0.206 ns
+     - candidates +0.219 ns, AHB-Lite +0.267 ns, ``scan_out`` +0.253 ns
      - hand-off
    * - power, workload at tt
-     - 135.1 mW, 110.1 mW of it in the SRAMs (estimate)
-     - r10 sign-off
+     - 134.4 mW (estimate)
+     - r12 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
-     - 0.071%, 1.28 mV (estimate)
-     - r10 sign-off
+     - 0.07%, 1.29 mV (estimate)
+     - r12 sign-off
    * - cells, flops
-     - 62,329 placed cells, 5,033 flops
-     - r10 sign-off
+     - 62,621 routed cells, 5,033 flops
+     - r12
 
 Timing through the SRAMs' read ports rests on the same typical views, with
 the 10% typical-view derate times the aging derate, and is an estimate too.
@@ -449,21 +450,23 @@ Open items
    * - item
      - figure and state
    * - routing
-     - 13,966 overflowing tracks in global routing after the trees and
-       18,400 router markers after ten detailed-routing iterations, in
-       r10's dirty route, with a few wires inside the notch
+     - 2,375 overflowing tracks in global routing after the trees, and
+       1,864 router markers after a capped detailed route of eight
+       iterations (r12), 906 of them trunk wires guided across the SRAMs
    * - DRC, LVS and antennas
-     - 12 rules broken with 5,556 markers, 296 shorts, 996 nets over the
-       antenna ratio (r10)
+     - 10 rules broken with 1,128 markers, 26 shorts, 7,517 wires touching
+       the SRAMs' inner met1, 867 nets over the antenna ratio (r12)
    * - setup inside the block
-     - -2.533 ns at ss in func and in shift, hold -0.101 ns at tt and
-       -0.117 ns at ff (r10)
+     - -0.393 ns at ss in func (r12, estimate)
    * - clock trees
-     - insertion 4.111 ns against 3.5 ns, port-register skew 0.742 ns
-       against 0.5 ns, trunk on met4 and met5 70.8% against 95% (r10)
+     - insertion 3.561 ns against 3.5 ns, port-register skew 0.585 ns
+       against 0.5 ns, trunk on met4 and met5 73.3% against 95% (r12)
    * - slew and capacitance
-     - 1,427 pins over 0.9 ns and 109 over their capacitance limit at ss
-       (r10)
+     - 793 pins over 0.9 ns and 81 over their capacitance limit at ss
+       (r12)
+   * - outline
+     - 30% starting utilization against the required 45%, and a bounding
+       box of 4.110 mm2 against the goal of 3.903 mm2
    * - notch in the abstract
      - The abstract obstructs the notch on every layer, so neither the link
        receiver nor the 259 strip nets on the notch's edges can use it in
@@ -474,7 +477,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.071% with every met5 strap as a source (r10, estimate). The bump or
+     - 0.07% with every met5 strap as a source (r12, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

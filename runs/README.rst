@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r10). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r12). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -134,3 +134,12 @@ their figures with it.
      - 37,130 at 45% after placement; 15,207 (38%) to 1,893 (27%) after the trees
      - 23,885 router markers after the second iteration and 414 after the fourteenth (30%, density 0.55)
      - not reported
+   * - r12 first routed pass at 30%
+     - 6fc3a88 flow, 818909b RTL
+     - GDS from a dirty route capped at eight detailed-route iterations, whole sign-off run in both modes; the uncapped route stopped after fourteen iterations
+     - +0.579 after the trees; -0.904 at global route; -0.393 at sign-off (ss, func)
+     - 0 after the trees; -43.1 at global route; -3.253 at sign-off
+     - +0.119 after the trees; +0.045 at sign-off (ff)
+     - 2,375 tracks after the trees (202 by the congestion report)
+     - 1,864 router markers; 1,128 DRC markers, 10 rules
+     - 482,207 at sign-off

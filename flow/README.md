@@ -101,15 +101,15 @@ Global routing did not converge on the floorplans of r03 to r06. The table gives
 
 Most of the overflow is not in the open core. Of the 34,000 overflowing tracks that the 30-round report lists, 9,500 lie in the notch and 18,300 over SRAMs, whose obstructions cover met1 to met4, and another 3,300 within 30 um of an SRAM. Only 3,000 lie in the rows between. The router cannot pass the traffic between the lanes, the delay line and the strip corner through the channels that the macros leave, so it crosses the macros and the notch instead, and its rounds of rip-up grew the wire length from 5.0 m to 6.6 m without reducing the overflow. A trial floorplan at a 36% target (the core 98 um wider, everything else unchanged) still left 61,000 overflowing tracks after five rounds, at an average usage of 55%, so area alone does not cure it. The channels need room for routing: soft placement blockages over the channel mouths before global placement, as the placer fills the channels with logic, more room at the notch's inner corner, and wider gaps where the tables and the delay SRAMs face each other.
 
-Detailed routing starts only from a global route without overflow, unless `PSET_ROUTE_OVERFLOW=allow` is given. It then goes on with overflow, capped at `PSET_ROUTE_ITERATIONS` iterations and without antenna repair, which gave the dirty routed database of r06. The script gives the trunk nets their rule, repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30`), routes, places filler cells and runs `global_connect`. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
+Detailed routing starts only from a global route whose overflow, summed over the router's congestion report, is within `PSET_ROUTE_OVERFLOW` tracks: 3,000 by default, since that report counts an overflowing gcell once per direction and r12's global route at 30% left 202 tracks by that count (2,375 in the router's total over all layers). The detailed router then runs to its end (64 iterations at most) after antenna repair. With `PSET_ROUTE_OVERFLOW=allow`, any overflow is taken, the iterations are capped at `PSET_ROUTE_ITERATIONS` and the antennas are left unrepaired, which gives a dirty database such as r06's and r12's. The script repairs antennas (`repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion`; without the last flag the repair's incremental global route stopped with GRT-0232 after 20 minutes on the overflow left, r12), then gives the trunk nets their rule, routes, places filler cells and runs `global_connect`. Set before the repair, the rule was dropped on 21 trunk nets by the repair's incremental route (GRT-0273). A DRC report left by an earlier run is deleted before the detailed route, since the ECO stage reads it to tell a dirty route. `scripts/route_report.tcl` reports the share of trunk wire on met4 and met5, signal wires on met5, and cell count and area of a routed database.
 
-The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 everywhere except one band along each trunk guide, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`). The band lies in the gap between two straps nearest to the guide, centred on the gap's middle track and as tall as the trunk's width with its spacing on both sides. Before that, each trunk net's guides are drawn again as a comb (`trunk_guides` in `scripts/route.tcl`): met5 along the gcell row of a gap's middle track across all its pins, and met4 from that row down to each pin, one trunk per track. Two gcells of met5 around each of the global router's guides let 184 signal nets onto met5 in r10, and the trunk's legs stepped from row to row.
+The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 everywhere except one band along each trunk guide, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`). The band lies in the gap between two straps nearest to the guide, centred on the gap's middle track and as tall as the trunk's width with its spacing on both sides. Before that, each trunk net's guides are drawn again as a comb (`trunk_guides` in `scripts/route.tcl`): met5 along the gcell row of a gap's middle track across all its pins, and met4 from that row down to each pin, one trunk per track. A comb is drawn only on a track from which no met4 leg crosses an SRAM, whose obstructions cover met1 to met4, and a net without one keeps the global router's guides: in r12 the legs ran across the tables, and 906 of its 1,864 router markers were trunk wires shorted to the SRAMs or their supply rings. Two gcells of met5 around each of the global router's guides let 184 signal nets onto met5 in r10, and the trunk's legs stepped from row to row.
 
-The global router also cuts through the notch, whose obstructions block every layer, wherever the gcells around its corner overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, apart from a net's own pin gcells, and joins the pieces again around the corner on met3 and met4 (`notch_detours`). On r10's trees that left no guide and no marker in the notch (r11). The ECO stage's incremental global route does not redraw its guides yet.
+The global router also cuts through the notch, whose obstructions block every layer, wherever the gcells around its corner overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, apart from a net's own pin gcells, and joins the pieces again around the corner on met3 and met4 (`notch_detours`). On r10's trees that left no guide and no marker in the notch (r11), and r12's routed picture has no wire there. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing.
 
 ## Routed ECO
 
-`scripts/eco.tcl` repairs the routed database on its own extracted parasitics. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked, so that only the cells that repair adds or resizes move. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. Each net whose cells were added, resized or moved loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. Antennas are then checked and repaired, with a detailed route after each round, up to three rounds. Fillers and the supply connections close the stage, which reports slack and electrical violations before and after on fresh extractions.
+`scripts/eco.tcl` repairs the routed database on its own extracted parasitics. A route that the detailed router left with violations (a non-empty `route_drc.rpt`) is passed on unchanged, since each incremental route on such a database reruns the whole detailed route; overflow that the global route left and the detailed router cleared does not count. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked, so that only the cells that repair adds or resizes move. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. Each net whose cells were added, resized or moved loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. Antennas are then checked and repaired, with a detailed route after each round, up to three rounds. Fillers and the supply connections close the stage, which reports slack and electrical violations before and after on fresh extractions.
 
 ## GDS
 
