@@ -9,8 +9,8 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is the 30% outline of runs r11 and r12, and
-the figures are those of run r12, whose route is still a dirty one. The block is **not signed off**, and the items
+The floorplan described here is the 30% outline of runs r11 to r13, and
+the figures are those of run r13, whose route is still a dirty one. The block is **not signed off**, and the items
 under `Open items`_ are still to be closed.
 
 Outline
@@ -139,8 +139,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_. In r12 the spread of
-``clk_core``'s port registers is 0.585 ns at ss, over the 0.5 ns that the
+those paths. Both figures are in `Routed figures`_. In r13 the spread of
+``clk_core``'s port registers is 0.578 ns at ss, over the 0.5 ns that the
 specification allows (r10: 0.742 ns), on a route that is still a dirty
 one. For
 static timing the Liberty model carries the insertion delay of each clock
@@ -201,7 +201,7 @@ The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
 will short to the other net.
 
-The IR figure of r12 feeds each rail over all of its met5 pin shapes with an
+The IR figure of r13 feeds each rail over all of its met5 pin shapes with an
 ideal supply, which is the best case. It says little until the real bump or
 pad positions are known and given to sign-off as sources. The budget is 3%
 of 1.8 V (54 mV) per rail for this level.
@@ -260,7 +260,7 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r12 every port path meets its budget at ss, tt and ff (see `Routed
+In r13 every port path meets its budget at ss, tt and ff (see `Routed
 figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
@@ -281,7 +281,7 @@ no chain ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length (r12)
+     - length (r13)
    * - 0 to 14
      - ``clk_core``
      - 326 or 327 flops each
@@ -309,7 +309,7 @@ constraints of the flow's own files. ``make handoff-check-broken`` shows
 each of these checks failing on a copy that is wrong on purpose. The LEF and
 the Liberty model are also committed under ``views/``, and every whole
 sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there. The committed pair is r12's.
+handoff-views`` copies a checked pair there. The committed pair is r13's.
 
 .. list-table::
    :header-rows: 1
@@ -367,9 +367,10 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-Every figure below comes from run r12 ("r12: the first routed pass at
-30%"), which took the frozen RTL through the flow of commit 6fc3a88 to a
-dirty route capped at eight detailed-route iterations, and from its whole
+Every figure below comes from run r13 ("r13: the capped pass with the
+trunk's combs kept off the SRAMs"), which took the frozen RTL through the
+flow of commit 952490a to a dirty route capped at eight detailed-route
+iterations, and from its whole
 sign-off run, unless its source says otherwise. "Hand-off" marks figures
 read from the hand-off views, one corner in a session (``make
 port-report``, with the hand-off SDC and each corner's SPEF). Figures that
@@ -383,59 +384,59 @@ rest on the SRAMs' typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 3.122 ns at ss, 1.765 ns at tt, 1.203 ns at ff
-     - r12 sign-off
+     - 3.150 ns at ss, 1.779 ns at tt, 1.210 ns at ff
+     - r13 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 0.585 ns at ss, 3 of 385 port registers over; 0.314 ns at tt and
-       0.203 ns at ff
-     - r12 sign-off
+     - 0.578 ns at ss, 3 of 385 port registers over; 0.314 ns at tt and
+       0.204 ns at ff
+     - r13 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 0.986 ns at ss, 0.555 ns at tt, 0.370 ns at ff
-     - r12 sign-off
+     - 0.987 ns at ss, 0.556 ns at tt, 0.370 ns at ff
+     - r13 sign-off
    * - insertion delay in the model, rising edge, ss with derates
-     - ``clk_core`` 2.180 to 3.704 ns, ``clk_fabric`` 0.751 to 0.969 ns
+     - ``clk_core`` 2.183 to 3.718 ns, ``clk_fabric`` 0.753 to 0.969 ns
      - hand-off model
    * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
        3.5 ns at the latest)
-     - 2.500 ns, 3.561 ns, mean 3.134 ns
-     - r12, ``make check-clock``, with the platform's extraction rules
+     - 2.503 ns, 3.585 ns, mean 3.166 ns
+     - r13, ``make check-clock``, with the platform's extraction rules
    * - clock-pin slew at tt (limit 150 ps)
-     - 133 ps
-     - r12 sign-off
+     - 134.8 ps
+     - r13 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 73.3% of 38,139 um
-     - r12, ``make check-trunk``
+     - 82.3% of 41,623 um
+     - r13, ``make check-trunk``
    * - setup at ss
-     - -0.393 ns in func, 24 of 11,484 endpoints, worst from lane 1's
-       position table into its read-word register (estimate); +0.107 ns in
+     - -0.425 ns in func, 34 of 11,484 endpoints, worst from lane 1's
+       position table into its read-word register (estimate); +0.131 ns in
        shift
-     - r12 sign-off
+     - r13 sign-off
    * - hold
-     - +0.432 ns at ss, +0.143 ns at tt, +0.045 ns at ff
-     - r12 sign-off
+     - +0.433 ns at ss, +0.169 ns at tt, +0.066 ns at ff
+     - r13 sign-off
    * - worst input setup slack at ss
-     - strip +3.493 ns, calorimeter +2.662 ns, AHB-Lite +8.105 ns,
-       ``scan_in`` +0.635 ns
+     - strip +3.458 ns, calorimeter +2.916 ns, AHB-Lite +8.108 ns,
+       ``scan_in`` +0.906 ns
      - hand-off
    * - worst output setup slack at ss
-     - candidates +4.755 ns, AHB-Lite +8.484 ns, ``scan_out`` +2.351 ns
+     - candidates +4.786 ns, AHB-Lite +8.499 ns, ``scan_out`` +2.411 ns
      - hand-off
    * - worst input hold slack at ff
-     - strip +0.174 ns, calorimeter +0.291 ns, AHB-Lite +0.170 ns,
-       ``scan_in`` +0.155 ns
+     - strip +0.177 ns, calorimeter +0.205 ns, AHB-Lite +0.169 ns,
+       ``scan_in`` +0.157 ns
      - hand-off
    * - worst output hold slack at ff
-     - candidates +0.219 ns, AHB-Lite +0.267 ns, ``scan_out`` +0.253 ns
+     - candidates +0.210 ns, AHB-Lite +0.267 ns, ``scan_out`` +0.262 ns
      - hand-off
    * - power, workload at tt
-     - 134.4 mW (estimate)
-     - r12 sign-off
+     - 134.8 mW (estimate)
+     - r13 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
-     - 0.07%, 1.29 mV (estimate)
-     - r12 sign-off
+     - 0.072%, 1.29 mV (estimate)
+     - r13 sign-off
    * - cells, flops
      - 62,621 routed cells, 5,033 flops
-     - r12
+     - r13
 
 Timing through the SRAMs' read ports rests on the same typical views, with
 the 10% typical-view derate times the aging derate, and is an estimate too.
@@ -450,20 +451,21 @@ Open items
    * - item
      - figure and state
    * - routing
-     - 2,375 overflowing tracks in global routing after the trees, and
-       1,864 router markers after a capped detailed route of eight
-       iterations (r12), 906 of them trunk wires guided across the SRAMs
+     - 2,375 overflowing tracks in global routing after the trees, and 782
+       router markers after a capped detailed route of eight iterations
+       (r13), 367 of them where the lane column meets the delay SRAMs' read
+       channel
    * - DRC, LVS and antennas
-     - 10 rules broken with 1,128 markers, 26 shorts, 7,517 wires touching
-       the SRAMs' inner met1, 867 nets over the antenna ratio (r12)
+     - 8 rules broken with 642 markers, 25 shorts, 4,403 wires touching
+       the SRAMs' inner met1, 882 nets over the antenna ratio (r13)
    * - setup inside the block
-     - -0.393 ns at ss in func (r12, estimate)
+     - -0.425 ns at ss in func (r13, estimate)
    * - clock trees
-     - insertion 3.561 ns against 3.5 ns, port-register skew 0.585 ns
-       against 0.5 ns, trunk on met4 and met5 73.3% against 95% (r12)
+     - insertion 3.585 ns against 3.5 ns, port-register skew 0.578 ns
+       against 0.5 ns, trunk on met4 and met5 82.3% against 95% (r13)
    * - slew and capacitance
-     - 793 pins over 0.9 ns and 81 over their capacitance limit at ss
-       (r12)
+     - 804 pins over 0.9 ns and 84 over their capacitance limit at ss
+       (r13)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.110 mm2 against the goal of 3.903 mm2
@@ -477,7 +479,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.07% with every met5 strap as a source (r12, estimate). The bump or
+     - 0.072% with every met5 strap as a source (r13, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r12). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r13). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -142,4 +142,13 @@ their figures with it.
      - +0.119 after the trees; +0.045 at sign-off (ff)
      - 2,375 tracks after the trees (202 by the congestion report)
      - 1,864 router markers; 1,128 DRC markers, 10 rules
+     - 482,207 at sign-off
+   * - r13 capped pass with the combs kept off the SRAMs
+     - 952490a flow, 818909b RTL
+     - GDS from a dirty route capped at eight detailed-route iterations, whole sign-off run in both modes
+     - +0.579 after the trees; -0.904 at global route; -0.425 at sign-off (ss, func)
+     - 0 after the trees; -43.1 at global route; -3.949 at sign-off
+     - +0.119 after the trees; +0.066 at sign-off (ff)
+     - 2,375 tracks after the trees (202 by the congestion report)
+     - 782 router markers; 642 DRC markers, 8 rules
      - 482,207 at sign-off

@@ -269,6 +269,8 @@ the mouth of the delay SRAMs' read channel. The nine nets that keep the
 global route's guides put 4.6 mm of trunk on met3, so the trunk's share
 rose only to 82.4%, and the insertion delay still misses 3.5 ns by 0.08 ns.
 The trial's database is a five-iteration route and was not signed off.
+r13 (``r13_routed_pass.rst``) repeats r12's capped pass of eight
+iterations with this change and signs it off.
 
 Next
 ----

@@ -7,11 +7,11 @@ pset,core_area_um2,4.06575e+06
 pset,die_area_um2,4.11014e+06
 pset,excepted_endpoints,12846
 pset,exceptions,10
-pset,hold_slack_ns,0.045142
+pset,hold_slack_ns,0.065731
 pset,max_delays_ns,10
 pset,period_ns,12.475
-pset,power_mw,134.352
-pset,setup_slack_ns,-0.392866
+pset,power_mw,134.77
+pset,setup_slack_ns,-0.424928
 pset,synth_cells,55637
 pset,timed_endpoints,32757
-pset,wire_length_um,3.12796e+06
+pset,wire_length_um,3.13239e+06

@@ -8,9 +8,9 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r12_routed.png)
+![pset after routing](runs/r13_routed.png)
 
-Run r12 after routing: an L outline with the link receiver's notch (empty)
+Run r13 after routing: an L outline with the link receiver's notch (empty)
 in the north-east, both lanes' tables stacked on the west side with the
 lane logic in the column beside them, the four delay-line SRAMs in the
 south-east arm and the finders' band under the notch. The route is still a
@@ -18,43 +18,44 @@ dirty one.
 
 ## Targets and results
 
-Figures come from run r12 unless a row says otherwise: the RTL of commit
-818909b, which is frozen, through the flow of commit 6fc3a88 on the 30%
+Figures come from run r13 unless a row says otherwise: the RTL of commit
+818909b, which is frozen, through the flow of commit 952490a on the 30%
 outline, with the detailed route capped at eight iterations (`make route
 PSET_ROUTE_OVERFLOW=allow PSET_ROUTE_ITERATIONS=7`), and the whole sign-off
-run on its database and GDS (record: `runs/r12_routed_pass.rst`). The
-block is **not signed off**. With the pending list (`signoff/pending`),
-which has a row for every failing check and for each of the project's own
-misses, the whole run ends in SIGNOFF OPEN (22 passed; routing, antenna,
-drc, lvs, slack, clocks, electrical and goals open).
+run on its database and GDS (records: `runs/r12_routed_pass.rst`,
+`runs/r13_routed_pass.rst`). The block is **not signed off**. With the
+pending list (`signoff/pending`), which has a row for every failing check
+and for each of the project's own misses, the whole run ends in SIGNOFF
+OPEN (22 passed; routing, antenna, drc, lvs, slack, clocks, electrical and
+goals open).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.393 ns at sign-off, 24 of 11,484 endpoints, worst from lane 1's position table into its read-word register (miss; estimate, the SRAMs' views are typical only); +0.579 ns after the trees; -0.904 ns at global route (r10: -2.533 ns) | r12 |
-| scan shift, setup at ss | 40 ns, slack >= 0 | +0.107 ns | r12 |
-| hold at ss, tt and ff | >= 0 | +0.432, +0.143 and +0.045 ns | r12 |
-| recovery and removal at ss | >= 0 | +4.793 and +0.448 ns | r12 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r12, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r12, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r12, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | r12, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r12, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r12, `make check-mutants` |
-| timing exceptions match their reasons | each one | all ten, in both modes | r12, `make check-exceptions` |
-| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 54,336 at sign-off without buffers and ties, 62,621 routed | r12 |
-| starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r12, project check |
-| die area (bounding box) | <= 3.903 mm2 | 4.110 mm2, 2167.98 x 1895.84 um (miss, listed as pending) | r12, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r12, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 3.561 ns at the latest sink (miss; r10 4.111 ns) | r12, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 133 ps | r12, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | 0.585 ns, 3 of 385 port registers over (miss; r10 0.742 ns) | r12, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 73.3% of 38.1 mm, 5.9 mm on met2 and 2.4 mm on met1 (miss; r10 70.8%); 4 nets above met4 (r10 184) | r12, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 2,375 tracks in the router's total after the trees, 202 by its congestion report (miss) | r12 |
-| detailed-route markers | 0 | 1,864 after eight iterations (capped); the uncapped stage was at 1,439 after fourteen when stopped (r10: 18,400 after ten) | r12 |
-| static IR drop per rail | <= 3% | 0.07% at 134.4 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r12, `signoff` ir |
-| slew and capacitance | 0.9 ns, library limits | 793 and 81 pins over at ss (miss; r10 1,427 and 109) | r12, `signoff` electrical |
-| DRC, LVS, antennas | clean | 1,128 DRC markers in 10 rules, 26 shorts, 7,517 wires touching the SRAMs' inner met1, 867 antenna nets (miss) | r12 |
-| no control output unknown after reset (four-state) | none | none | r12, `make check-reset` |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.425 ns at sign-off, 34 of 11,484 endpoints, worst from lane 1's position table into its read-word register (miss; estimate, the SRAMs' views are typical only); +0.579 ns after the trees; -0.904 ns at global route (r10: -2.533 ns) | r13 |
+| scan shift, setup at ss | 40 ns, slack >= 0 | +0.131 ns | r13 |
+| hold at ss, tt and ff | >= 0 | +0.433, +0.169 and +0.066 ns | r13 |
+| recovery and removal at ss | >= 0 | +4.802 and +0.448 ns | r13 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r13, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r13, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r13, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.10% | r13, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | r13, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r13, `make check-mutants` |
+| timing exceptions match their reasons | each one | all ten, in both modes | r13, `make check-exceptions` |
+| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 54,336 at sign-off without buffers and ties, 62,621 routed | r13 |
+| starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r13, project check |
+| die area (bounding box) | <= 3.903 mm2 | 4.110 mm2, 2167.98 x 1895.84 um (miss, listed as pending) | r13, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r13, `make check-scan` |
+| clock insertion delay, ss | <= 3.5 ns | 3.585 ns at the latest sink (miss; r12 3.561 ns, r10 4.111 ns) | r13, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 134.8 ps | r13, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.578 ns, 3 of 385 port registers over (miss; r10 0.742 ns) | r13, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 82.3% of 41.6 mm, 4.6 mm on met3 (miss; r12 73.3%, r10 70.8%); 3 nets above met4 (r10 184) | r13, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 2,375 tracks in the router's total after the trees, 202 by its congestion report (miss) | r12, r13 |
+| detailed-route markers | 0 | 782 after eight iterations (capped; r12 1,864, r10 18,400 after ten); the uncapped stage of 6fc3a88 was at 1,439 after fourteen when stopped | r12, r13 |
+| static IR drop per rail | <= 3% | 0.072% at 134.8 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r13, `signoff` ir |
+| slew and capacitance | 0.9 ns, library limits | 804 and 84 pins over at ss (miss; r10 1,427 and 109) | r13, `signoff` electrical |
+| DRC, LVS, antennas | clean | 642 DRC markers in 8 rules, 25 shorts, 4,403 wires touching the SRAMs' inner met1, 882 antenna nets (miss) | r13 |
+| no control output unknown after reset (four-state) | none | none | r13, `make check-reset` |
 
 ## Status
 
@@ -62,10 +63,10 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`, R1 to R38, with R28 open), the full RTL, frozen at commit
 818909b, the reference model and the self-checking testbench with its
 twelve runs, the constraints of both modes and the check of their
-exceptions, the flow from synthesis to GDS with a routed ECO stage, the
+exceptions, the flow from synthesis to GDS with a routed ECO stage (not yet run on a clean route), the
 designed clock trees (clock-pin slew, hold and shift timing pass), the
 hand-off views (`make handoff`, with the LEF abstract and the slow-corner
-model committed in `views/`, rebuilt from r12), the integration notes
+model committed in `views/`, rebuilt from r13), the integration notes
 (`doc/integration.rst`), the proofs of the three surviving mutants
 (`make check-mutants`), and CI.
 
@@ -77,27 +78,25 @@ starts at 30%, and both the utilization and the die area, 5.3% over its
 goal, are listed as pending. The RTL change in the lanes that the
 fallback allows has not been made.
 
-r12 is the first routed pass at 30%. Its global route left 2,375 tracks of
-overflow in the router's total, at the tables' read faces, the delay SRAMs'
-faces and the south band. The routing stage as committed at 6fc3a88
+r12 was the first routed pass at 30%. Its global route left 2,375 tracks
+of overflow in the router's total, at the tables' read faces, the delay
+SRAMs' faces and the south band. The routing stage as committed at 6fc3a88
 (antenna repair, then up to 64 iterations) went from 53,975 markers to
 1,439 in fourteen iterations, but its iterations slowed to over 15 minutes
 and it was stopped without a database. A capped pass of eight iterations
-without antenna repair gave r12's database, with 1,864 markers. Almost
-half of them (906) are trunk wires shorted to the SRAMs or their supply
-rings: the trunk's comb guides dropped their met4 legs across the tables.
-Another 450 lie in one square where the lane column meets the delay
-SRAMs' read channel. The ECO stage does not repair a dirty database, so
-setup (-0.393 ns), slew and capacitance, the port skew and the insertion
-delay are judged on that route.
+without antenna repair gave r12's database, with 1,864 markers, 906 of
+them trunk wires shorted to the SRAMs or their supply rings, since the
+trunk's comb guides dropped their met4 legs across the tables.
 
-The routing stage now draws a trunk comb only on a track from which no
-met4 leg crosses an SRAM, and leaves a net without one on the global
-route's guides. A trial of five capped iterations on r12's trees left 10
-markers on trunk nets (r12: 906 after eight) and 2,614 in all (r12: 3,792
-after the same five), and raised the trunk's share on met4 and met5 to
-82.4%. The insertion delay stays at 3.584 ns. That trial was not signed
-off, so the table above is r12's.
+The routing stage now draws a comb only on a track from which no met4 leg
+crosses an SRAM (952490a), and r13 repeated the capped pass with it: 782
+markers after the same eight iterations, 12 of them on trunk nets, and the
+trunk's share on met4 and met5 up from 73.3% to 82.3%. Nearly half of the
+markers left (367) lie in one square where the lane column meets the delay
+SRAMs' read channel, among lane 1's scoring logic. The ECO stage does not
+repair a dirty database, so setup (-0.425 ns), slew and capacitance, the
+port skew and the insertion delay (3.585 ns) are judged on that route.
+Whether the uncapped stage converges with this change is not known yet.
 
 Also open: release 1.0, which waits for closure's final whole run. The
 reviews of the floorplan (R17 to R25), of the clock entry (R26, R27) and
