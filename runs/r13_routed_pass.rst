@@ -109,8 +109,17 @@ electrical and goals, each with its row in ``signoff/pending``.
 The wires at the 2 kB tables' edges fell from 4,860 to 1,839 with the
 trunk's legs off the tables. The 2,564 on the 1 kB delay SRAMs hardly
 changed and start at the same points as r12's (x = 1,519.87 to 1,522.76,
-y = 618.29, inside the lower-left delay SRAM), so they do not come from the
-trunk; they have not been traced yet.
+y = 618.29, inside the upper-left delay SRAM, ``u_sram_y0``). The first of
+them was traced in the routed DEF: ``net11648``, from the input buffer of a
+south-edge port to a wire buffer of lane 0, runs on met1 from x = 1,511.10
+to 1,559.40 at y = 618.29, 61 um above the lower edge of that SRAM and inside its met1 obstruction,
+and the detailed router reports 30 shorts between it and the macro. In
+all, 340 of r13's 782 markers are shorts between 15 signal nets and the
+SRAMs (207 on met1), led by ``u_delay_line/_296_`` (47), ``net11642`` and
+``net11562`` (32 each) and ``net11648`` (30). These nets' guides cross the
+macros, as the trunk's did in r12, and the detailed router follows them
+into the obstructions. The other nets behind the 2,564 and 1,839 faults
+were not traced one by one.
 
 Design checks on r13's database: scan shift, reset, the mutant proofs and
 the timing exceptions pass, each with its broken copy failing. ``make
@@ -135,4 +144,6 @@ What r13 leaves
   read channel, among lane 1's scoring logic.
 * The nine trunk nets without a clear comb track put 4.6 mm on met3, and
   the insertion delay misses by 0.085 ns.
-* The 2,564 wires at the 1 kB macros' edges are untraced.
+* 340 markers are signal nets routed through the SRAMs along guides that
+  cross them; the guides need the same treatment as those that entered
+  the notch.

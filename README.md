@@ -93,7 +93,9 @@ crosses an SRAM (952490a), and r13 repeated the capped pass with it: 782
 markers after the same eight iterations, 12 of them on trunk nets, and the
 trunk's share on met4 and met5 up from 73.3% to 82.3%. Nearly half of the
 markers left (367) lie in one square where the lane column meets the delay
-SRAMs' read channel, among lane 1's scoring logic. The ECO stage does not
+SRAMs' read channel, among lane 1's scoring logic, and 340 are shorts
+between 15 signal nets and the SRAMs, routed through them along guides that
+cross the macros. The ECO stage does not
 repair a dirty database, so setup (-0.425 ns), slew and capacitance, the
 port skew and the insertion delay (3.585 ns) are judged on that route.
 Whether the uncapped stage converges with this change is not known yet.
