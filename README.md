@@ -125,7 +125,9 @@ floorplan check, the four-state reset check on the synthesized netlist
 `signoff run signoff/pset.toml --early` on the placed database. On 4
 threads it took 21 minutes for commit 344f475, 22 to 25 minutes for
 commits bddb631, 95986ed, f17507a and a3097fe while other runs shared the
-machine, and 19 minutes for commit 45da365, against a goal of about 20. The bench, coverage and mutant runs, which run in parallel, take
+machine, and 19, 18.5 and 20.4 minutes for commits 45da365, 45efe67 and
+9c46c47 while a routing run shared the machine, against a goal of about
+20. The bench, coverage and mutant runs, which run in parallel, take
 most of it.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
