@@ -116,7 +116,7 @@ dict for {name net} $touched {
 }
 puts "$changed_cells cells new, resized or moved, $rewired nets unrouted"
 global_route -end_incremental -allow_congestion
-notch_detours
+guide_detours
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 
@@ -144,7 +144,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set trunk_nets [trunk_rule_off $trunk_rule]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
-  notch_detours
+  guide_detours
   trunk_rule_on $trunk_rule $trunk_nets
   check_placement
   route_changes

@@ -1,4 +1,4 @@
-# pset routing guides: the gcell grid, guides written by gcell, and the detours around the notch
+# pset routing guides: the gcell grid, guides written by gcell, and the detours around the notch and the SRAMs
 # Sourced by route.tcl and eco.tcl after a global route.
 
 # Guides by gcell
@@ -103,14 +103,115 @@ proc find_root {parents_name node} {
   return $node
 }
 
-# Guides around the notch
+# Guides around the notch and the SRAMs
 # The global router prices a blocked gcell like a full one, so where the
-# gcells around the notch's corner overflow it cuts through the notch, with
-# or without capacity there (24 nets with the notch closed up to its edges,
-# r10's trees). Guide cells whose centre lies in the notch are dropped,
-# except at the net's own pins, and the pieces left are joined again around
-# the corner on met3 and met4, or on met5 and met4 for a net routed on met5.
-proc notch_detours {} {
+# gcells around a blocked area overflow it cuts through it, with or without
+# capacity there: 24 nets cut through the notch with the notch closed up to
+# its edges (r10's trees), and 15 signal nets had guides across the delay
+# SRAMs, whose obstructions cover met1 to met4, and the detailed router
+# followed them into 340 shorts with the macros (r13). Guide cells whose
+# centre lies in the notch, and cells on met1 to met4 whose centre lies in
+# an SRAM, are dropped, except at the net's own pins. The pieces left that
+# hold pins are joined again, nearest first, by the cheapest way through
+# gcells clear of both, on met3 and met4, or on met5 and met4 for a net
+# routed on met5 (met5 may cross an SRAM; met4 may not).
+
+# Blocked gcells as an array of flags by column and row: 1 for the notch,
+# 2 for an SRAM
+proc blocked_cells {grid} {
+  set cells [dict create]
+  dict for {cell flag} [macro_gcells $grid] {
+    dict set cells $cell 2
+  }
+  for {set x [dict get $grid first_column]} {$x < [dict get $grid columns]} {incr x} {
+    for {set y [dict get $grid first_row]} {$y < [dict get $grid rows]} {incr y} {
+      dict set cells [list $x $y] 1
+    }
+  }
+  return $cells
+}
+
+# True when a node may carry a guide: outside the notch, and outside the
+# SRAMs unless on met5, or at one of the net's pins
+proc node_free {blocked pins met5 level x y} {
+  if {[dict exists $pins [list $x $y]] || ![dict exists $blocked [list $x $y]]} {
+    return 1
+  }
+  return [expr {[dict get $blocked [list $x $y]] == 2 && $level >= $met5}]
+}
+
+# The cheapest way from any gcell of the tree to any gcell of the targets,
+# moving along x on the horizontal level and along y on met4, with a turn
+# costing four steps, inside the box {x0 y0 x1 y1}. Returns the cells of the
+# way as {x y direction}, direction h or v, from the tree's end, or an
+# empty list.
+proc join_path {blocked pins met5 horizontal vertical tree targets box} {
+  lassign $box bx0 by0 bx1 by1
+  set turn 4
+  array set cost {}
+  array set parent {}
+  set buckets [dict create]
+  foreach cell [dict keys $tree] {
+    lassign $cell x y
+    foreach {direction level} [list h $horizontal v $vertical] {
+      if {[node_free $blocked $pins $met5 $level $x $y]} {
+        set cost($x,$y,$direction) 0
+        set parent($x,$y,$direction) ""
+        dict lappend buckets 0 [list $x $y $direction]
+      }
+    }
+  }
+  set current 0
+  while {[dict size $buckets]} {
+    if {![dict exists $buckets $current]} {
+      incr current
+      continue
+    }
+    set states [dict get $buckets $current]
+    dict unset buckets $current
+    foreach state $states {
+      lassign $state x y direction
+      if {$cost($x,$y,$direction) < $current} {
+        continue
+      }
+      if {[dict exists $targets [list $x $y]]} {
+        set path {}
+        while {$state ne ""} {
+          lassign $state px py pd
+          set path [linsert $path 0 $state]
+          set state $parent($px,$py,$pd)
+        }
+        return $path
+      }
+      set moves {}
+      if {$direction eq "h"} {
+        lappend moves [list [expr {$x + 1}] $y h 1] [list [expr {$x - 1}] $y h 1] [list $x $y v $turn]
+      } else {
+        lappend moves [list $x [expr {$y + 1}] v 1] [list $x [expr {$y - 1}] v 1] [list $x $y h $turn]
+      }
+      foreach move $moves {
+        lassign $move nx ny nd step
+        if {$nx < $bx0 || $nx > $bx1 || $ny < $by0 || $ny > $by1} {
+          continue
+        }
+        set level [expr {$nd eq "h" ? $horizontal : $vertical}]
+        if {![node_free $blocked $pins $met5 $level $nx $ny]} {
+          continue
+        }
+        set next [expr {$current + $step}]
+        if {![info exists cost($nx,$ny,$nd)] || $cost($nx,$ny,$nd) > $next} {
+          set cost($nx,$ny,$nd) $next
+          set parent($nx,$ny,$nd) $state
+          dict lappend buckets $next [list $nx $ny $nd]
+        }
+      }
+    }
+    incr current
+  }
+  return {}
+}
+
+proc guide_detours {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set grid [gcell_grid]
@@ -118,12 +219,25 @@ proc notch_detours {} {
   set met3 [[$tech findLayer met3] getRoutingLevel]
   set met4 [[$tech findLayer met4] getRoutingLevel]
   set met5 [[$tech findLayer met5] getRoutingLevel]
-  set notch_x0 [lindex [dict get $grid xs] [dict get $grid first_column]]
-  set notch_y0 [lindex [dict get $grid ys] [dict get $grid first_row]]
-  set corner_x [expr {[dict get $grid first_column] - 1}]
-  set corner_y [expr {[dict get $grid first_row] - 1}]
+  set pitch [dict get $grid pitch]
+  set columns [dict get $grid columns]
+  set rows [dict get $grid rows]
+  set blocked [blocked_cells $grid]
 
-  set redrawn {}
+  # Areas to test guides against: the notch, and each SRAM's gcells
+  set xs [dict get $grid xs]
+  set ys [dict get $grid ys]
+  set areas [list [list 1 [lindex $xs [dict get $grid first_column]] [lindex $ys [dict get $grid first_row]] \
+    [lindex $xs end] [lindex $ys end]]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend areas [list 2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set redrawn 0
+  set names {}
   set dropped 0
   set added 0
   foreach net [$block getNets] {
@@ -134,8 +248,16 @@ proc notch_detours {} {
     set crossing 0
     foreach guide $guides {
       set box [$guide getBox]
-      if {[$box xMax] > $notch_x0 && [$box yMax] > $notch_y0} {
-        set crossing 1
+      set level [[$guide getLayer] getRoutingLevel]
+      foreach area $areas {
+        lassign $area kind ax0 ay0 ax1 ay1
+        if {($kind == 1 || $level < $met5) && [$box xMax] > $ax0 && [$box xMin] < $ax1 \
+            && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+          set crossing 1
+          break
+        }
+      }
+      if {$crossing} {
         break
       }
     }
@@ -144,7 +266,7 @@ proc notch_detours {} {
     }
     set pins [pin_cells $grid $net]
 
-    # Guide cells outside the notch
+    # Guide cells that may stay
     set nodes [dict create]
     set top 0
     set cut 0
@@ -156,10 +278,10 @@ proc notch_detours {} {
       lassign [gcell_of $grid [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] x1 y1
       for {set x $x0} {$x <= $x1} {incr x} {
         for {set y $y0} {$y <= $y1} {incr y} {
-          if {[in_notch $grid $x $y] && ![dict exists $pins "$x $y"]} {
-            incr cut
-          } else {
+          if {[node_free $blocked $pins $met5 $level $x $y]} {
             dict set nodes [list $level $x $y] 1
+          } else {
+            incr cut
           }
         }
       }
@@ -168,7 +290,10 @@ proc notch_detours {} {
       continue
     }
     incr dropped $cut
-    lappend redrawn [$net getName]
+    incr redrawn
+    if {[llength $names] < 4} {
+      lappend names [$net getName]
+    }
 
     # Pieces, along each layer's direction and through vias
     set parents [dict create]
@@ -190,14 +315,15 @@ proc notch_detours {} {
       }
     }
 
-    # Pieces that hold pins
+    # Pieces that hold pins; a pin whose cell kept no guide is a piece of
+    # its own
     set pieces [dict create]
+    set kept [dict create]
     foreach node [dict keys $nodes] {
       if {[dict exists $pins [lrange $node 1 2]]} {
         dict set pieces [find_root parents $node] [dict create]
       }
     }
-    set kept [dict create]
     foreach node [dict keys $nodes] {
       set root [find_root parents $node]
       if {[dict exists $pieces $root]} {
@@ -205,57 +331,65 @@ proc notch_detours {} {
         dict set pieces $root [lrange $node 1 2] 1
       }
     }
+    foreach cell [dict keys $pins] {
+      set held 0
+      dict for {root cells} $pieces {
+        if {[dict exists $cells $cell]} {
+          set held 1
+          break
+        }
+      }
+      if {!$held} {
+        dict set pieces [list pin {*}$cell] [dict create $cell 1]
+      }
+    }
 
-    # Joins, nearest piece first
+    # Joins: the cheapest way from the tree to the nearest other piece,
+    # searched first in the box of the net's cells with a margin and then
+    # over the whole grid
     set horizontal [expr {$top >= $met5 ? $met5 : $met3}]
     set vertical $met4
     set roots [dict keys $pieces]
     set tree [dict get $pieces [lindex $roots 0]]
     set others [lrange $roots 1 end]
     while {[llength $others]} {
-      set best ""
+      set targets [dict create]
+      set lo_x $columns
+      set lo_y $rows
+      set hi_x 0
+      set hi_y 0
       foreach root $others {
-        foreach cell_b [dict keys [dict get $pieces $root]] {
-          lassign $cell_b bx by
-          foreach cell_a [dict keys $tree] {
-            lassign $cell_a ax ay
-            set distance [expr {abs($ax - $bx) + abs($ay - $by)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-              set best [list $distance $root $ax $ay $bx $by]
-            }
-          }
+        foreach cell [dict keys [dict get $pieces $root]] {
+          dict set targets $cell $root
         }
       }
-      lassign $best distance root ax ay bx by
+      foreach cell [concat [dict keys $tree] [dict keys $targets]] {
+        lassign $cell x y
+        set lo_x [expr {min($lo_x, $x)}]
+        set lo_y [expr {min($lo_y, $y)}]
+        set hi_x [expr {max($hi_x, $x)}]
+        set hi_y [expr {max($hi_y, $y)}]
+      }
+      set path {}
+      foreach margin {16 1000} {
+        set box [list [expr {max(0, $lo_x - $margin)}] [expr {max(0, $lo_y - $margin)}] \
+          [expr {min($columns - 1, $hi_x + $margin)}] [expr {min($rows - 1, $hi_y + $margin)}]]
+        set path [join_path $blocked $pins $met5 $horizontal $vertical $tree $targets $box]
+        if {[llength $path]} {
+          break
+        }
+      }
+      if {![llength $path]} {
+        error "no way around the notch and the SRAMs for [$net getName]"
+      }
+      lassign [lindex $path end] end_x end_y
+      set root [dict get $targets [list $end_x $end_y]]
 
-      set ways {}
-      foreach path [list [list $ax $ay $bx $ay $bx $by] [list $ax $ay $ax $by $bx $by] \
-          [list $ax $ay $corner_x $ay $corner_x $by $bx $by] [list $ax $ay $ax $corner_y $bx $corner_y $bx $by]] {
-        set path_nodes {}
-        set length 0
-        set clear 1
-        foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-          set level [expr {$y0 == $y1 ? $horizontal : $vertical}]
-          set steps [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-          incr length $steps
-          for {set step 0} {$step <= $steps} {incr step} {
-            set x [expr {$x0 + ($x1 > $x0 ? $step : ($x1 < $x0 ? -$step : 0))}]
-            set y [expr {$y0 + ($y1 > $y0 ? $step : ($y1 < $y0 ? -$step : 0))}]
-            if {[in_notch $grid $x $y] && ![dict exists $pins "$x $y"]} {
-              set clear 0
-            }
-            lappend path_nodes [list $level $x $y]
-          }
-        }
-        if {$clear} {
-          lappend ways [list $length $path_nodes]
-        }
+      set path_nodes {}
+      foreach state $path {
+        lassign $state x y direction
+        lappend path_nodes [list [expr {$direction eq "h" ? $horizontal : $vertical}] $x $y]
       }
-      if {![llength $ways]} {
-        error "no way around the notch for [$net getName]"
-      }
-      set path_nodes [lindex [lsort -integer -index 0 $ways] 0 1]
-
       # Via stacks at both ends, from the nearest layer of the pieces
       foreach end [list [lindex $path_nodes 0] [lindex $path_nodes end]] {
         lassign $end end_level x y
@@ -265,6 +399,9 @@ proc notch_detours {} {
           if {$node_x == $x && $node_y == $y && ($nearest eq "" || abs($level - $end_level) < abs($nearest - $end_level))} {
             set nearest $level
           }
+        }
+        if {$nearest eq "" && [dict exists $pins [list $x $y]]} {
+          set nearest 1
         }
         if {$nearest ne ""} {
           for {set level [expr {min($nearest, $end_level)}]} {$level <= max($nearest, $end_level)} {incr level} {
@@ -284,9 +421,17 @@ proc notch_detours {} {
       }
       set others [lsearch -all -inline -not -exact $others $root]
     }
+
+    # No node left in a blocked cell but at the net's pins
+    foreach node [dict keys $kept] {
+      if {![node_free $blocked $pins $met5 {*}$node]} {
+        error "[$net getName]: guide node $node left in the notch or an SRAM"
+      }
+    }
     write_guides $grid $net [dict keys $kept]
   }
-  puts "[llength $redrawn] nets redrawn around the notch ([lrange $redrawn 0 3]), $dropped guide cells dropped, $added added"
+  puts "$redrawn nets redrawn around the notch and the SRAMs ($names), $dropped guide cells dropped, $added added"
+  return $redrawn
 }
 
 # The trunk rule taken off its nets around an incremental global route, which

@@ -24,7 +24,7 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 
 source [file join [file dirname [info script]] guides.tcl]
 
-notch_detours
+guide_detours
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -87,7 +87,7 @@ if {$overflow_limit eq "allow" && $overflow_left > 0} {
 set antenna_start [clock seconds]
 if {$antenna_repair} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  notch_detours
+  guide_detours
   check_placement
   puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
 }
