@@ -394,6 +394,7 @@ puts "$tap_count taps in [dict size $taps] regions"
 # and the last nodes drive the taps. Every tap sits behind the same number
 # of inverters, one for each halving.
 set trunk_master sky130_fd_sc_hd__clkinv_16
+set trunk_fanout 10
 set trunk_count 0
 
 # met5 straps
@@ -474,7 +475,7 @@ proc trunk_point {x0 y0 x1 y1} {
 # Returns {input_pins point inverters} of the subtree over the regions
 # i0..i1-1, j0..j1-1, or {} if they hold no taps.
 proc build_trunk {i0 j0 i1 j1} {
-  global taps core_x core_y core_width core_height columns rows trunk_master trunk_count
+  global taps core_x core_y core_width core_height columns rows trunk_master trunk_count trunk_fanout
   set x0 [expr {$core_x + $i0 * $core_width / double($columns)}]
   set x1 [expr {$core_x + $i1 * $core_width / double($columns)}]
   set y0 [expr {$core_y + $j0 * $core_height / double($rows)}]
@@ -523,6 +524,7 @@ proc build_trunk {i0 j0 i1 j1} {
   # The legs' inverters go beside the node in its row, in the same strap gap.
   set width [[[ord::get_db] findMaster $trunk_master] getWidth]
   set offsets {-2 -1 1 2}
+  set node_pins {}
   foreach child $children {
     lassign $child part pins
     if {$quarters} {
@@ -532,12 +534,39 @@ proc build_trunk {i0 j0 i1 j1} {
       set leg [add_driver $trunk_master ${name}_[join $part _] $pins $leg_point]
       [$leg findITerm A] connect $node_net
     } else {
-      foreach pin $pins {
-        $pin connect $node_net
-      }
+      lappend node_pins {*}$pins
     }
   }
-  return [list [list [$node findITerm A]] $point [expr {$depths + 1 + $quarters}]]
+  # A node drives at most trunk_fanout loads. Over that, its loads are
+  # bisected by place and each part past the first gets a copy of the node
+  # inverter at its own centre, driven by the node's parent in parallel. The
+  # last node over the lane-0 selection logic drove 20 taps (0.42 pF): its
+  # 0.41 ns slew made it and its taps the slowest stage of the tree, and
+  # set the latest sink at 3.614 ns at the slow corner (r12's trees).
+  set inputs [list [$node findITerm A]]
+  if {[llength $node_pins] <= $trunk_fanout} {
+    foreach pin $node_pins {
+      $pin connect $node_net
+    }
+  } else {
+    set groups [bisect [pin_items $node_pins] $trunk_fanout 1e9]
+    foreach pin [item_payloads [lindex $groups 0]] {
+      $pin connect $node_net
+    }
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+      incr copy
+      incr trunk_count
+      set group_xs [lmap item $group { lindex $item 0 }]
+      set group_ys [lmap item $group { lindex $item 1 }]
+      set copy_point [trunk_point [tcl::mathfunc::min {*}$group_xs] [tcl::mathfunc::min {*}$group_ys] \
+        [tcl::mathfunc::max {*}$group_xs] [tcl::mathfunc::max {*}$group_ys]]
+      set copy_inst [add_driver $trunk_master ${name}_copy$copy [item_payloads $group] $copy_point]
+      lappend inputs [$copy_inst findITerm A]
+    }
+    puts "$name: [llength $node_pins] loads in [llength $groups] parts"
+  }
+  return [list $inputs $point [expr {$depths + 1 + $quarters}]]
 }
 lassign [build_trunk 0 0 $columns $rows] top_pins top_point inverters
 puts "trunk: $trunk_count inverters, $inverters on the way to every tap"

@@ -278,11 +278,12 @@ set keep_outs [met5_keep_out $trunk_rule]
 
 # Detailed route
 # A report left by an earlier run would make the ECO stage take this route
-# for a dirty one.
-file delete -force [file join $reports route_drc.rpt]
+# for a dirty one. Every fourth iteration leaves a report of its own, to
+# follow a long route by place and rule while it runs.
+file delete -force {*}[glob -nocomplain [file join $reports route_drc*]]
 set route_start [clock seconds]
 set_routing_layers -signal met1-met5 -clock $trunk_layers
-detailed_route -output_drc [file join $reports route_drc.rpt] \
+detailed_route -output_drc [file join $reports route_drc.rpt] -drc_report_iter_step 4 \
   -droute_end_iter $route_iterations -verbose 1
 puts "detailed route took [expr {[clock seconds] - $route_start}] s"
 foreach obstruction $keep_outs {
