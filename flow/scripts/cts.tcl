@@ -742,6 +742,92 @@ proc report_tree {title} {
   report_worst_slack -min -digits 3
 }
 
+# Port registers
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# arrival, at each corner. A free register hangs on a clkbuf_8 leaf driver
+# and a gated one on a clock-gate copy, which takes about 0.15 ns more at
+# the slow corner (medians 3.184 and 3.337 ns after this stage's repair), so
+# the free calorimeter registers by the west edge came earliest: up to
+# 0.415 ns before the mean here, and 0.578 ns at r13's sign-off, where 3 of
+# 385 were over. A free leaf driver of clk_core with a port register more
+# than 0.25 ns before that mean gets a clkbuf_4 ahead of it, if its latest
+# sink then stays 0.1 ns inside the insertion limit of 3.5 ns.
+proc port_register_pins {} {
+  set pins [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {[regexp {^(clk_|rst_|scan_|test_mode)} $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set ends [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set side endpoint
+    } else {
+      set ends [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+      set side startpoint
+    }
+    foreach end $ends {
+      set pin [get_property $end $side]
+      if {![get_property $pin is_port]} {
+        dict set pins [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set clock_pins {}
+  foreach cell [dict keys $pins] {
+    foreach pin [get_pins -of_objects [get_cells $cell]] {
+      if {[get_property $pin is_register_clock] && "clk_core" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+proc delay_early_port_registers {} {
+  global block
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [port_register_pins] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set drivers [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$arrival >= $mean - 0.25} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[net_driver [$iterm getNet]] getInst]
+    if {[regexp {^clk_core_leaf_} [$driver getName]]} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  set delayed 0
+  dict for {name driver} $drivers {
+    set latest 0.0
+    foreach load [input_loads [[output_pin $driver] getNet]] {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    if {$latest + 0.3 > 3.4} {
+      continue
+    }
+    set input_net [[clock_input $driver] getNet]
+    set delay [add_driver sky130_fd_sc_hd__clkbuf_4 clk_core_delay_[incr delayed] [list [clock_input $driver]] [centre [$driver getBBox]]]
+    [$delay findITerm A] connect $input_net
+  }
+  puts [format "%d port registers of clk_core, mean arrival %.3f ns; %d leaf drivers of early ones delayed" \
+    [llength $arrivals] $mean $delayed]
+}
+delay_early_port_registers
+legalize_around_tree
+
 estimate_parasitics -placement
 report_tree "clock tree, before repair"
 

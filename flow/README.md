@@ -65,7 +65,8 @@ The scan_enable net gets its own buffer tree, since `repair_design` made no prog
 
 - Leaf clusters. The registers behind each clock gate are split into clusters of at most 8 within 100 um, and each cluster gets its own copy of the gate (`sdlclkp_4`) beside it, with the gate's enable and the test enable of its own branch of the scan-enable tree. The original gates keep their first cluster, and no gate is removed or bypassed. Free registers get a `clkbuf_8` per cluster of at most 12, and each SRAM clock pin a `clkbuf_4` of its own, so that every sink sits one cell below a tap.
 - Regions and taps. The core's bounding box is halved across its longer side, an even number of times, until no region is wider than 300 um, and a `clkbuf_16` tap drives up to 12 leaf drivers of its region.
-- Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. A node whose centre falls in the notch goes to the nearest point of its own region in the core, each node's y goes to the middle of a met5 strap gap where rows allow, and the legs' inverters sit beside their node. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
+- Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. A node whose centre falls in the notch goes to the nearest point of its own region in the core, each node's y goes to the middle of a met5 strap gap where rows allow, and the legs' inverters sit beside their node. A node drives at most ten loads: over that, its loads are bisected by place and each further part gets a copy of the node's inverter at its own centre, driven in parallel by the parent. The last node over lane 0's selection logic drove 17 taps at build (20 after the slew splits, 0.42 pF), and its 0.41 ns slew made it and its taps the slowest stage; with the copies the latest sink fell from 3.614 to 3.511 ns at the slow corner on placement parasitics. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
+- Port registers. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival at each corner. A free register's `clkbuf_8` leaf is about 0.15 ns faster at the slow corner than a gate copy, so the free calorimeter registers by the west edge came earliest (0.415 ns before the mean after the stage, 0.578 ns at r13's sign-off). The stage finds the registers on paths from or to the data ports (`find_timing_paths`), and a free leaf driver of `clk_core` with one more than 0.25 ns before their mean gets a `clkbuf_4` ahead of it (`clk_core_delay_N`), if its latest sink stays within 3.4 ns. On the 30% outline five drivers were delayed, and the largest distance from the mean fell to 0.254 ns on placement parasitics.
 
 New cells go only to bins with free sites, and are locked there while the logic is legalized around them. Leaf drivers and taps whose loads see more than 0.20 ns of slew at the slow corner are split in two, and registers that legalization moved over 100 um from their driver are hung on the nearest driver of the same clock with room. The SDC is then read again with `::clock_tree_built` set, so that port budgets follow the tree, and setup and hold are repaired (hold at both corners with a margin of 0.12 ns). Legalization after repair locks the cells that were already placed, so that only new and resized ones move.
 
@@ -105,7 +106,7 @@ Detailed routing starts only from a global route whose overflow, summed over the
 
 The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 everywhere except one band along each trunk guide, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`). The band lies in the gap between two straps nearest to the guide, centred on the gap's middle track and as tall as the trunk's width with its spacing on both sides. Before that, each trunk net's guides are drawn again as a comb (`trunk_guides` in `scripts/route.tcl`): met5 along the gcell row of a gap's middle track across all its pins, and met4 from that row down to each pin, one trunk per track. A comb is drawn only on a track from which no met4 leg crosses an SRAM, whose obstructions cover met1 to met4, and a net without one keeps the global router's guides: in r12 the legs ran across the tables, and 906 of its 1,864 router markers were trunk wires shorted to the SRAMs or their supply rings. Two gcells of met5 around each of the global router's guides let 184 signal nets onto met5 in r10, and the trunk's legs stepped from row to row.
 
-The global router also cuts through the notch, whose obstructions block every layer, wherever the gcells around its corner overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, apart from a net's own pin gcells, and joins the pieces again around the corner on met3 and met4 (`notch_detours`). On r10's trees that left no guide and no marker in the notch (r11), and r12's routed picture has no wire there. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing.
+The global router also cuts through the notch, whose obstructions block every layer, and through the SRAMs, whose obstructions cover met1 to met4, wherever the gcells around them overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, and every cell on met1 to met4 whose centre lies in an SRAM, apart from a net's own pin gcells, and joins the pieces again by the cheapest way through clear gcells, on met3 and met4, or on met5 and met4 for a net routed on met5 (`guide_detours`; a turn costs four gcell steps). A guide node left in a blocked gcell stops the stage. On r10's trees the notch detours left no guide and no marker in the notch (r11). In r13, which had only those, 340 of the 782 markers were shorts between 15 signal nets and the delay SRAMs, along global-route guides that crossed the macros; on the 30% tree database of 7770902 the stage redraws 95 nets after the global route and 75 after antenna repair. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing. The detailed router writes a marker report every fourth iteration beside its final one (`route_drc.rpt-N.rpt` style names from the router), so that a long route can be followed by place and rule.
 
 ## Routed ECO
 
