@@ -184,6 +184,19 @@ set upper_bottom [expr {[[$third getBBox] yMin] - [to_dbu [expr {$macro_halo + $
 set list_channel_blockage [odb::dbBlockage_create $block [expr {[[$first getBBox] xMin] - [to_dbu $macro_halo]}] \
   $lower_top [expr {[[$second getBBox] xMax] + [to_dbu $macro_halo]}] $upper_bottom]
 
+# The channel's mouth at the logic column stays clear of the global
+# placer's cells (a soft blockage: repair and legalization may still use
+# it), so that the cluster lists and the delay line's control can pass to
+# both lanes. With lane 1's scoring logic placed there, the detailed router
+# left 1,107 of 2,759 markers after its fourth iteration in the 200 um
+# square around the mouth, mostly on met1 (b11f84d).
+set mouth [odb::dbBlockage_create $block \
+  [expr {[[$first getBBox] xMin] - [to_dbu [expr {$macro_halo + $mouth_width}]]}] \
+  [expr {[[$first getBBox] yMax] + [to_dbu $macro_halo]}] \
+  [expr {[[$first getBBox] xMin] - [to_dbu $macro_halo]}] \
+  [expr {[[$third getBBox] yMin] + [to_dbu $mouth_rise]}]]
+$mouth setSoft
+
 set middle_channel [expr {$delay_left_x - $macro_halo - $column_right}]
 puts [format "channel between lane 1 and the delay SRAMs %.1f um, lane 0 logic column %.1f um" \
   $middle_channel [expr {$core_notch_x - $column_right}]]

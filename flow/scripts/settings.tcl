@@ -22,6 +22,8 @@ set front_band 115.0
 set read_channel 50.0
 set delay_channel 120.0
 set capture_band 40.0
+set mouth_width 90.0
+set mouth_rise 30.0
 set table_channel 50.0
 set delay_gap 30.5
 set control_channel 30.0
