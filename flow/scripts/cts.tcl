@@ -743,39 +743,65 @@ proc report_tree {title} {
 }
 
 # Port registers
-# Sign-off holds the registers on port paths within 0.5 ns of their mean
-# arrival, at each corner. A free register hangs on a clkbuf_8 leaf driver
-# and a gated one on a clock-gate copy, which takes about 0.15 ns more at
-# the slow corner (medians 3.184 and 3.337 ns after this stage's repair), so
-# the free calorimeter registers by the west edge came earliest: up to
-# 0.415 ns before the mean here, and 0.578 ns at r13's sign-off, where 3 of
-# 385 were over. A free leaf driver of clk_core with a port register more
-# than 0.25 ns before that mean gets a clkbuf_4 ahead of it, if its latest
-# sink then stays 0.1 ns inside the insertion limit of 3.5 ns.
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival at all the clock's registers (the middle of early and late), at
+# each corner; the stage compares late arrivals at the slow corner. A free register hangs on a clkbuf_8 leaf driver and a gated
+# one on a clock-gate copy, which takes about 0.15 ns more at the slow
+# corner (medians 3.184 and 3.337 ns after this stage's repair), so free
+# registers come earliest. At r13's sign-off the earliest of them, 0.578 ns
+# before a mean of 3.150 ns, was a delay-line register that captures an
+# SRAM's read data; 3 of 385 were over. The registers on paths from or to
+# the data ports and the SRAMs' pins are taken here, and a free leaf driver
+# of clk_core with one of them more than 0.25 ns before the mean gets a
+# clkbuf_4 ahead of it, if its latest sink then stays 0.1 ns inside the
+# insertion limit of 3.5 ns.
+proc path_ends {args} {
+  return [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+}
+
 proc port_register_pins {} {
-  set pins [dict create]
+  set cells [dict create]
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_name $port]
     if {[regexp {^(clk_|rst_|scan_|test_mode)} $name]} {
       continue
     }
     if {[get_property $port direction] eq "input"} {
-      set ends [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-      set side endpoint
+      foreach end [path_ends -from $port] {
+        dict set cells [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+      }
     } else {
-      set ends [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
-      set side startpoint
+      foreach end [path_ends -to $port] {
+        dict set cells [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
+      }
     }
-    foreach end $ends {
-      set pin [get_property $end $side]
-      if {![get_property $pin is_port]} {
-        dict set pins [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        foreach end [path_ends -through $pin] {
+          dict set cells [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+        }
+      } else {
+        foreach end [path_ends -to $pin] {
+          dict set cells [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
+        }
       }
     }
   }
   set clock_pins {}
-  foreach cell [dict keys $pins] {
-    foreach pin [get_pins -of_objects [get_cells $cell]] {
+  foreach cell [dict keys $cells] {
+    set cell [get_cells $cell]
+    if {$cell eq "" || [string match *sram* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin is_register_clock] && "clk_core" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
         lappend clock_pins $pin
       }
@@ -784,26 +810,37 @@ proc port_register_pins {} {
   return $clock_pins
 }
 
+# Late arrivals at the slow corner: with both corners loaded, the early
+# ones here are the fast corner's.
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
 proc delay_early_port_registers {} {
   global block
   estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [port_register_pins] {
-    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
-  }
   set sum 0.0
-  foreach entry $arrivals {
-    set sum [expr {$sum + [lindex $entry 0]}]
-  }
-  set mean [expr {$sum / [llength $arrivals]}]
-  set drivers [dict create]
-  foreach entry $arrivals {
-    lassign $entry arrival pin
-    if {$arrival >= $mean - 0.25} {
+  set count 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *sram* $ref] || [string match *dlclkp* $ref] || \
+        "clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[net_driver [$iterm getNet]] getInst]
+    set sum [expr {$sum + [late_arrival $pin]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set ports [port_register_pins]
+  set drivers [dict create]
+  set earliest 0.0
+  foreach pin $ports {
+    set early [expr {$mean - [late_arrival $pin]}]
+    set earliest [expr {max($earliest, $early)}]
+    if {$early <= 0.25} {
+      continue
+    }
+    set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
     if {[regexp {^clk_core_leaf_} [$driver getName]]} {
       dict set drivers [$driver getName] $driver
     }
@@ -822,8 +859,8 @@ proc delay_early_port_registers {} {
     set delay [add_driver sky130_fd_sc_hd__clkbuf_4 clk_core_delay_[incr delayed] [list [clock_input $driver]] [centre [$driver getBBox]]]
     [$delay findITerm A] connect $input_net
   }
-  puts [format "%d port registers of clk_core, mean arrival %.3f ns; %d leaf drivers of early ones delayed" \
-    [llength $arrivals] $mean $delayed]
+  puts [format "mean clk_core arrival %.3f ns at %d registers; %d on port and SRAM paths, the earliest %.3f ns before the mean; %d leaf drivers delayed" \
+    $mean $count [llength $ports] $earliest $delayed]
 }
 delay_early_port_registers
 legalize_around_tree

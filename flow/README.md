@@ -66,7 +66,7 @@ The scan_enable net gets its own buffer tree, since `repair_design` made no prog
 - Leaf clusters. The registers behind each clock gate are split into clusters of at most 8 within 100 um, and each cluster gets its own copy of the gate (`sdlclkp_4`) beside it, with the gate's enable and the test enable of its own branch of the scan-enable tree. The original gates keep their first cluster, and no gate is removed or bypassed. Free registers get a `clkbuf_8` per cluster of at most 12, and each SRAM clock pin a `clkbuf_4` of its own, so that every sink sits one cell below a tap.
 - Regions and taps. The core's bounding box is halved across its longer side, an even number of times, until no region is wider than 300 um, and a `clkbuf_16` tap drives up to 12 leaf drivers of its region.
 - Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. A node whose centre falls in the notch goes to the nearest point of its own region in the core, each node's y goes to the middle of a met5 strap gap where rows allow, and the legs' inverters sit beside their node. A node drives at most ten loads: over that, its loads are bisected by place and each further part gets a copy of the node's inverter at its own centre, driven in parallel by the parent. The last node over lane 0's selection logic drove 17 taps at build (20 after the slew splits, 0.42 pF), and its 0.41 ns slew made it and its taps the slowest stage; with the copies the latest sink fell from 3.614 to 3.511 ns at the slow corner on placement parasitics. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
-- Port registers. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival at each corner. A free register's `clkbuf_8` leaf is about 0.15 ns faster at the slow corner than a gate copy, so the free calorimeter registers by the west edge came earliest (0.415 ns before the mean after the stage, 0.578 ns at r13's sign-off). The stage finds the registers on paths from or to the data ports (`find_timing_paths`), and a free leaf driver of `clk_core` with one more than 0.25 ns before their mean gets a `clkbuf_4` ahead of it (`clk_core_delay_N`), if its latest sink stays within 3.4 ns. On the 30% outline five drivers were delayed, and the largest distance from the mean fell to 0.254 ns on placement parasitics.
+- Port registers. Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival at all the clock's registers, at each corner. A free register's `clkbuf_8` leaf is about 0.15 ns faster at the slow corner than a gate copy, so free registers come earliest: at r13's sign-off the earliest, 0.578 ns before the mean, was a delay-line register that captures an SRAM's read data. The stage finds the registers on paths from or to the data ports and the SRAMs' pins (`find_timing_paths`), compares late arrivals at the slow corner with the mean over all `clk_core` registers, and puts a `clkbuf_4` ahead of each free leaf driver of `clk_core` that has one more than 0.25 ns before the mean (`clk_core_delay_N`), if its latest sink stays within 3.4 ns. On the 30% outline with the mouth blockage it delayed 48 drivers, and the largest distance from the mean (middle of early and late at the slow corner, placement parasitics) fell from 0.481 to 0.274 ns, at the first stage of the strip finder, whose words go to the delay SRAMs. That version (after 9a293bd) has not been through routing yet; 9a293bd's version took the port registers alone, against their own mean.
 
 New cells go only to bins with free sites, and are locked there while the logic is legalized around them. Leaf drivers and taps whose loads see more than 0.20 ns of slew at the slow corner are split in two, and registers that legalization moved over 100 um from their driver are hung on the nearest driver of the same clock with room. The SDC is then read again with `::clock_tree_built` set, so that port budgets follow the tree, and setup and hold are repaired (hold at both corners with a margin of 0.12 ns). Legalization after repair locks the cells that were already placed, so that only new and resized ones move.
 
