@@ -144,7 +144,11 @@ those paths. Both figures are in `Routed figures`_. In r13 the spread of
 specification allows (r10: 0.742 ns), on a route that is still a dirty
 one. For
 static timing the Liberty model carries the insertion delay of each clock
-pin as its minimum and maximum clock tree path.
+pin as its minimum and maximum clock tree path. The tree stage has changed since
+r13: a trunk node over ten loads is copied, and a free leaf driver whose
+port or SRAM registers come early gets a clkbuf_4 ahead of it. No database
+of the new stage has been routed to its end yet, so the tree described
+here, its figures and the views are r13's.
 
 Resets
 ------

@@ -388,7 +388,16 @@ each face gets 4.8 um of free gcell. The south band is 38 um because the
 snapping can take up to 6.9 um from the band under a macro, and a face must
 keep 30 um of channel. The middle of the delay
 read channel is blocked for placement, since lane cells spilled into it and
-crowded its mouth at the column (r07, candidates f and g).
+crowded its mouth at the column (r07, candidates f and g). The channel's mouth in the
+logic column is kept clear as well: a soft placement blockage 90 um wide,
+west of the lower delay SRAM's halo and as tall as the channel plus 30 um,
+keeps the global placer's cells out of it, while repair and legalization
+may still use it. With lane 1's scoring logic placed there, r14's detailed
+route left 777 of its 895 markers after the eighth iteration within 200 um
+of the mouth, mostly met1 shorts among that logic and the delay line's nets
+that pass it to both lanes; r15, with the blockage, left 1 of its 338 there
+after the same iteration (``runs/r14_route_trial.rst``,
+``runs/r15_route.rst``).
 
 **Outline size.** The outline is sized from the synthesized cell area so
 that cells fill a set share of the area left by the macros, their halos
@@ -492,6 +501,18 @@ early on a macro branch. Insertion delay must stay within 3.5 ns at the slow
 corner. The clock-pin slew limit of 150 ps at the typical corner binds the
 leaves harder than the 0.45 ns cap of the SDC, so the last stage drives
 small clusters. ``clk_fabric`` has its own small tree near the AHB slave.
+
+No trunk inverter drives more than ten loads: a node over that is copied,
+each copy at the centre of its share of the loads and driven by the same
+parent, since the node over lane 0's selection logic drove 17 taps and was
+the slowest stage of the tree (latest sink 3.614 ns at ss on placement
+parasitics, 3.511 ns with the copies). The port budgets count from the mean
+clock arrival at all registers, and sign-off holds the registers on port
+paths within 0.5 ns of it; free registers, whose leaf is a clkbuf_8, arrive
+about 0.15 ns before gated ones. A free leaf driver whose registers on paths
+from or to the data ports or the SRAMs come more than 0.25 ns before the
+mean therefore gets a clkbuf_4 ahead of it, as long as its latest sink
+stays within 3.4 ns.
 
 The grade and the constraints
 -----------------------------

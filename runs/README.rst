@@ -152,3 +152,21 @@ their figures with it.
      - 2,375 tracks after the trees (202 by the congestion report)
      - 782 router markers; 642 DRC markers, 8 rules
      - 482,207 at sign-off
+   * - r14 uncapped route with detours around the SRAMs
+     - b11f84d flow, 818909b RTL
+     - detailed route stopped in its eleventh iteration, no database (``r14_route_trial.rst``)
+     - +0.695 after the trees; -0.701 at global route
+     - 0 after the trees; -31.7 at global route
+     - +0.109 after the trees; -0.024 at global route
+     - 213 tracks by the congestion report after the trees
+     - 729 router markers after the tenth iteration, 777 of 895 after the ninth at the read channel's mouth
+     - not reported
+   * - r15 uncapped route with the read channel's mouth kept clear
+     - 9a293bd flow, 818909b RTL
+     - detailed route in its sixty-first iteration at the recording commit, no database (``r15_route.rst``)
+     - +1.146 after the trees; -0.226 at global route
+     - 0 after the trees; -2.2 at global route
+     - +0.112 after the trees; -0.047 at global route
+     - 266 tracks by the congestion report after the trees
+     - 338 router markers after the ninth iteration, 7 after the 24th, 5 after the 60th (two trunk nets on met5 against the straps)
+     - not reported

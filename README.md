@@ -46,12 +46,12 @@ goals open).
 | starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r13, project check |
 | die area (bounding box) | <= 3.903 mm2 | 4.110 mm2, 2167.98 x 1895.84 um (miss, listed as pending) | r13, `signoff` goals |
 | scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r13, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 3.585 ns at the latest sink (miss; r12 3.561 ns, r10 4.111 ns) | r13, `make check-clock` |
+| clock insertion delay, ss | <= 3.5 ns | 3.585 ns at the latest sink (miss; r12 3.561 ns, r10 4.111 ns); r15's trees read 3.517 ns on placement parasitics (r13's 3.614 ns) | r13, `make check-clock`; r15 trees |
 | clock-pin slew, tt | <= 150 ps | 134.8 ps | r13, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | 0.578 ns, 3 of 385 port registers over (miss; r10 0.742 ns) | r13, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.578 ns, 3 of 385 port registers over (miss; r10 0.742 ns); on r15's trees the port and SRAM registers lie up to 0.481 ns before the mean, 0.274 ns with the tree stage of a0ac341 (placement parasitics, own measurement) | r13, `signoff` clocks; r15 trees |
 | clock trunk on met4/met5 at double width | >= 95% | 82.3% of 41.6 mm, 4.6 mm on met3 (miss; r12 73.3%, r10 70.8%); 3 nets above met4 (r10 184) | r13, `make check-trunk` |
 | global route overflow | 0 before detailed routing | 2,375 tracks in the router's total after the trees, 202 by its congestion report (miss) | r12, r13 |
-| detailed-route markers | 0 | 782 after eight iterations (capped; r12 1,864, r10 18,400 after ten); the uncapped stage of 6fc3a88 was at 1,439 after fourteen when stopped | r12, r13 |
+| detailed-route markers | 0 | 782 after eight iterations (capped; r12 1,864, r10 18,400 after ten); uncapped with antenna repair: r14 729 after ten (stopped), r15 5 after 60 iterations, two trunk nets on met5 against the straps (running at this commit) | r12, r13, r14, r15 |
 | static IR drop per rail | <= 3% | 0.072% at 134.8 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r13, `signoff` ir |
 | slew and capacitance | 0.9 ns, library limits | 804 and 84 pins over at ss (miss; r10 1,427 and 109) | r13, `signoff` electrical |
 | DRC, LVS, antennas | clean | 642 DRC markers in 8 rules, 25 shorts, 4,403 wires touching the SRAMs' inner met1, 882 antenna nets (miss) | r13 |
@@ -78,27 +78,32 @@ starts at 30%, and both the utilization and the die area, 5.3% over its
 goal, are listed as pending. The RTL change in the lanes that the
 fallback allows has not been made.
 
-r12 was the first routed pass at 30%. Its global route left 2,375 tracks
-of overflow in the router's total, at the tables' read faces, the delay
-SRAMs' faces and the south band. The routing stage as committed at 6fc3a88
-(antenna repair, then up to 64 iterations) went from 53,975 markers to
-1,439 in fourteen iterations, but its iterations slowed to over 15 minutes
-and it was stopped without a database. A capped pass of eight iterations
-without antenna repair gave r12's database, with 1,864 markers, 906 of
-them trunk wires shorted to the SRAMs or their supply rings, since the
-trunk's comb guides dropped their met4 legs across the tables.
+r12 and r13 were capped routed passes at 30% (eight detailed-route
+iterations, no antenna repair), each with a GDS and a whole sign-off run;
+r13 left 782 router markers, 340 of them shorts between signal nets and the
+delay SRAMs along global-route guides that crossed the macros, and 367 at
+the mouth of the delay SRAMs' read channel. The ECO stage does not repair
+a dirty database, so setup (-0.425 ns), slew and capacitance, the port
+skew and the insertion delay (3.585 ns) in the table are judged on that
+route.
 
-The routing stage now draws a comb only on a track from which no met4 leg
-crosses an SRAM (952490a), and r13 repeated the capped pass with it: 782
-markers after the same eight iterations, 12 of them on trunk nets, and the
-trunk's share on met4 and met5 up from 73.3% to 82.3%. Nearly half of the
-markers left (367) lie in one square where the lane column meets the delay
-SRAMs' read channel, among lane 1's scoring logic, and 340 are shorts
-between 15 signal nets and the SRAMs, routed through them along guides that
-cross the macros. The ECO stage does not
-repair a dirty database, so setup (-0.425 ns), slew and capacitance, the
-port skew and the insertion delay (3.585 ns) are judged on that route.
-Whether the uncapped stage converges with this change is not known yet.
+Since r13 the routing stage redraws every guide that crosses an SRAM or
+the notch around them (a920540), the tree stage copies any trunk node over
+ten loads and delays free leaf drivers whose port registers come early
+(7770902, b11f84d, a0ac341), and a soft placement blockage keeps the read
+channel's mouth clear of logic (9a293bd). Two uncapped routes ran on those
+changes, each with antenna repair first: r14 (b11f84d) fell to 729 markers
+after ten iterations with nearly all of the rest at the mouth, and was
+stopped; r15 (9a293bd, with b11f84d's tree stage) fell to 338 after nine, with one at the mouth and
+most of the rest in the south band under the lower delay SRAMs, where
+review item R28 puts the crowding. It then kept falling,
+to 7 markers after 24 iterations and 5 after 60. The last report, after
+iteration 52, has all 5 on met5, where two trunk nets, `clk_core_tap_11_212_clock` in the south band
+and `clk_core_node_1_2_2_4_clock` at the top edge of lane 1's road table,
+meet a supply strap and the met5 keep-out beside it. At this commit its
+last iterations were still running, so r15 has no routed database, GDS or
+sign-off run yet. Records:
+`runs/r14_route_trial.rst`, `runs/r15_route.rst`.
 
 Also open: release 1.0, which waits for closure's final whole run. The
 reviews of the floorplan (R17 to R25), of the clock entry (R26, R27) and
@@ -125,9 +130,10 @@ floorplan check, the four-state reset check on the synthesized netlist
 `signoff run signoff/pset.toml --early` on the placed database. On 4
 threads it took 21 minutes for commit 344f475, 22 to 25 minutes for
 commits bddb631, 95986ed, f17507a and a3097fe while other runs shared the
-machine, and 19, 18.5 and 20.4 minutes for commits 45da365, 45efe67 and
-9c46c47 while a routing run shared the machine, against a goal of about
-20. The bench, coverage and mutant runs, which run in parallel, take
+machine, 19, 18.5 and 20.4 minutes for commits 45da365, 45efe67 and
+9c46c47 while a routing run shared the machine, and 40 minutes for commit
+a0ac341 while a detailed route on 14 threads shared it, against a goal of
+about 20 (CI's own run of 640749f took 14 minutes). The bench, coverage and mutant runs, which run in parallel, take
 most of it.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
