@@ -106,8 +106,8 @@ Status
 ------
 
 After iteration 8 the count went on falling: 290, 196, 145, 64, 61, 61,
-53, 53, 53, 31, 14, 12, 9, 9 and 7 after iteration 23 (the 24th), and then 4 to 7 (11
-twice) up to iteration 59, with 5 after it. The iterations took 6 to 9
+53, 53, 53, 31, 14, 12, 9, 9 and 7 after iteration 23 (the 24th), and
+then 4 to 7 (11 twice) up to iteration 59, with 5 after it. The iterations took 6 to 9
 minutes each up to the twelfth, then one to two minutes, and the router's
 last ones ("stubborn tiles", from iteration 60) over ten minutes each.
 
@@ -118,11 +118,12 @@ keep-out beside it, and at (198, 929), at the top edge of lane 1's road
 table, a spacing marker between ``clk_core_node_1_2_2_4_clock`` and VDD,
 one against the keep-out and one short with it. The report after iteration
 24 held the same two nets at other points, a third trunk net at (1,626,
-935) and one met1 short in the south band. So what is left lies where a
-trunk net's met5 band meets a strap: the band that ``met5_keep_out`` opens
-along a guide is placed in the gap nearest to it, and at these points the
-net's met5 wire reaches past the band's end onto a strap's edge. r14's and
-r13's routes showed the same kind at the same nets.
+935) and one met1 short in the south band. What is left lies where a
+trunk net's met5 wire meets a strap and the met5 keep-out. The stage opens
+one met5 band for each met5 guide of a trunk net, in the strap gap nearest
+to it, and it logged 140 bands and one guide without a strap gap nearby,
+for which no band was opened (r14: 97 and none); the log does not name that
+net. The two nets were not traced further.
 
 At the commit that records this run, the route was in its sixty-first
 iteration, so the run has no database, GDS, picture or sign-off figures.
@@ -130,9 +131,10 @@ iteration, so the run has no database, GDS, picture or sign-off figures.
 Next
 ----
 
-* Open the met5 band for a trunk net to the end of its met5 guide, or move
-  the guide row of these two nets into a strap gap, and route again with
-  the tree stage of a0ac341, whose port-register balancing counts the SRAM
-  paths.
+* Name the trunk guide that finds no strap gap, trace the two nets'
+  met5 wires against the bands, and keep every trunk net's met5 guide on a
+  strap-gap row, also for the nets left with the global route's guides;
+  then route again with the tree stage of a0ac341, whose port-register
+  balancing counts the SRAM paths.
 * Then the ECO stage on a clean route, GDS, the hand-off views and the
   whole sign-off run.
