@@ -168,17 +168,23 @@ $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Routed ECO: repair on extracted parasitics, antennas, fill
-# PSET_ECO=on runs it; off, the default, passes the routed database on
-# unchanged, since the ECO's detailed route failed on r16's clean route
-# (see scripts/eco.tcl).
+# PSET_ECO=on runs it; off passes the routed database on unchanged. The
+# parasitics come from an extraction run of their own (scripts/extract.tcl
+# says why).
 PSET_ECO ?= off
 export PSET_ECO
+ECO_TCL := flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
 $(OUT)/eco.stamp: $(FINAL)/5_2_route.odb FORCE
-	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) flow/scripts/eco.tcl flow/scripts/guides.tcl $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
+	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) $(ECO_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/eco.stamp
+	@mkdir -p $(OUT)/reports
+	if [ "$(PSET_ECO)" = on ]; then \
+		PSET_IN=$(FINAL)/5_2_route.odb PSET_EXTRACT=$(OUT)/reports/eco_before \
+			$(OPENROAD) flow/scripts/extract.tcl || exit 1; \
+	fi 2>&1 | tee $(LOGS)/eco.log
 	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
-		$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+		$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(LOGS)/eco.log
 
 # Clock and routing reports
 clock-report: $(OUT)/cts.odb

@@ -231,3 +231,36 @@ Design checks
   pins, 3 antenna diodes, 2 reset synchronizer pins and 1 of the core-down
   flag), and the broken
   copy still fails on its crossing outside the handshake.
+
+ECO fault found (after r16)
+---------------------------
+
+A script read r16's routed database, decoded the wires of two of the 97
+nets (``u_delay_line/net12104``, ``clk_core_sram_178_clock``), ran
+``extract_parasitics`` at the slow corner and decoded them again: both
+came out in a new order (one path from an instance pin, junctions, the
+zero-extension point last, round a corner), and the router misreads such a
+path as a non-orthogonal wire. The stage had extracted in its own session
+before it routed; the separate detailed routes that read the database
+cleanly had not extracted. The stage now takes its parasitics from an
+extraction run of its own (``flow/scripts/extract.tcl``), and the step
+that redrew every net holding an extended point is removed.
+
+Its first run so, ``make eco PSET_ECO=on NUM_CORES=12`` on r16's route:
+extraction as before (setup -0.433 ns, hold +0.062 ns, 3,685 slew and 119
+capacitance pins); ``repair_design`` resized 475 cells and inserted 53
+buffers, ``repair_timing`` resized 5 and inserted one hold buffer; 534
+cells new, resized or moved and 1,054 nets unrouted; the detailed route
+read the database without DRT-1010 and counted 21,502, 4,594, 3,819, 1,855
+and 1,518 markers after its first five iterations. The fifth took 14
+minutes, most of it on one thread. The run had not ended when this record
+was written; its outcome is not known here.
+
+Two changes were made beside it and are not yet run in the stage: nets
+that gained or lost a pin (inputs swapped, a buffer removed) now lose their
+wires as well as the nets of new, resized or moved cells; and clock nets
+with a register clock pin above 0.240 ns at the slow corner (about 140 ps at
+the typical corner, from r16's ratio of 1.71) get a clock buffer at their
+sinks' centre. Run on r16's database alone, the latter buffered two clock
+gates' output nets (``u_lane0/read_clk`` and
+``u_lane1/u_score/u_weighted_gate.gated_clk_283``, seven sinks each).

@@ -1,6 +1,7 @@
 # pset routed ECO: timing and electrical repair on extracted parasitics, then antennas
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 load_design $::env(PSET_IN)
 set ::clock_tree_built 1
@@ -20,17 +21,7 @@ if {$trunk_rule eq "NULL"} {
 # whole detailed route. Overflow that the global route left and the detailed
 # router cleared does not count.
 #
-# With PSET_ECO off, the routed database is passed on as well. On r16's
-# clean route, the stage's detailed route stopped with DRT-1010
-# (non-orthogonal wire) on 97 nets that the ECO had not touched, and with
-# every wire that holds a point with an extension redrawn it counted
-# 546,079 markers after its first iteration, against 51,608 for the whole
-# route drawn from its guides. A detailed route of the unchanged routed
-# database, with the same keep-out, read it without DRT-1010 and counted
-# 23 markers after one iteration, and so did one after the stage's steps
-# without the repair (fillers out, incremental global route, detours, trunk
-# rule off and on). The fault therefore lies in the repair, the
-# legalization or the unrouting, and is not yet found.
+# With PSET_ECO off, the routed database is passed on as well.
 set route_drc [file join $reports route_drc.rpt]
 set dirty [expr {[file exists $route_drc] && [file size $route_drc] > 0}]
 if {$::env(PSET_ECO) ni {on off}} {
@@ -49,21 +40,8 @@ if {$dirty} {
   exit
 }
 
-# Parasitics from the routed wires
-# Each corner is extracted with the kit's rules for its RC corner, as the
-# sign-off reads it: maximum at the slow corner, minimum at the fast one.
-proc extract {name} {
-  global reports
-  set rules_dir [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
-  foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rc.calibre]
-    set spef [file join $reports ${name}_$corner.spef]
-    write_spef $spef
-    read_spef -corner $corner $spef
-  }
-}
-
+# Parasitics from the routed wires, extracted by a separate run before this
+# one (scripts/extract.tcl says why)
 proc report_state {title} {
   puts "$title"
   report_worst_slack -max -digits 3
@@ -73,14 +51,35 @@ proc report_state {title} {
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-extract eco_before
+read_corners [file join $reports eco_before]
 report_state "routed, before the ECO"
 
-# Placement before the repair, to find the nets whose pins change
+# Placement and connections before the repair, to find the nets whose pins
+# change: a cell that is added, resized or moved, and a net that gains or
+# loses a pin (a buffer inserted or removed, inputs swapped), whose cells
+# may all stay where they were.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
 
 # Repair
 # Unchanged cells are locked, so that legalization moves only new and
@@ -97,6 +96,46 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Clock pins near the clock-pin slew limit
+# Sign-off judges clock-pin slew at the typical corner against 150 ps; this
+# stage loads the slow and fast corners only. On r16's sign-off the slowest
+# clock pins had 1.71 times their typical slew at the slow corner (262 ps
+# against 153 ps, u_lane0/read_clk), so 0.240 ns at the slow corner stands
+# for 140 ps at the typical one. Each clock net with a pin above it (a clock
+# gate's output net, which the tree builder left without a buffer) gets a
+# clock buffer at its sinks' centre, and the gate then drives that buffer
+# alone.
+proc buffer_slow_clock_nets {limit} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set sx [expr {$sx + ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+      set sy [expr {$sy + ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+      incr sinks
+    }
+    set x [to_um [expr {$sx / $sinks}]]
+    set y [to_um [expr {$sy / $sinks}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -location [list $x $y] \
+      -buffer_name clk_pin_slew_$count -net_name clk_pin_slew_net_$count
+    puts "clock net $name: $sinks sinks, buffer clk_pin_slew_$count at ($x, $y)"
+    incr count
+  }
+  puts "$count clock nets buffered for clock-pin slew"
+}
+buffer_slow_clock_nets 0.240
+
 set test_ports [get_ports {scan_enable test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
@@ -122,7 +161,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of new, resized or moved cells lose their wires and are routed again
+# Nets of new, resized or moved cells, and nets that gained or lost a pin,
+# lose their wires and are routed again
 set touched [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -139,6 +179,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set reconnected 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    if {![dict exists $touched $name]} {
+      dict set touched $name [$block findNet $name]
+      incr reconnected
+    }
+  }
+}
 set rewired 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -146,7 +195,7 @@ dict for {name net} $touched {
     incr rewired
   }
 }
-puts "$changed_cells cells new, resized or moved, $rewired nets unrouted"
+puts "$changed_cells cells new, resized or moved, $reconnected more nets with pins gained or lost, $rewired nets unrouted"
 
 
 global_route -end_incremental -allow_congestion
@@ -154,38 +203,9 @@ guide_detours
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 
-# Wires that the detailed router cannot read back
-# Reading the routed database, the router joined the end point of a path
-# that ends in a point with an extension to the next path's second point,
-# and stopped with DRT-1010 (non-orthogonal wire) on 97 nets that the ECO
-# had not touched (r16); all of them, and 1,607 others, hold a point with
-# a zero extension. Before each detailed route, every net whose wire holds
-# a point with an extension loses it, and the router draws it again along
-# its guides.
-proc unroute_extended {} {
-  set decoder [odb::dbWireDecoder]
-  set extended 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr extended
-        break
-      }
-    }
-  }
-  puts "$extended nets unrouted, whose wires hold a point with an extension"
-}
-
 # Detailed route of the changed nets, with met5 kept for the trunks
 proc route_changes {} {
   global trunk_rule reports signal_layers
-  unroute_extended
   set keep_outs [met5_keep_out $trunk_rule]
   set_routing_layers -signal met1-met5 -clock met4-met5
   detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
@@ -222,7 +242,7 @@ puts "ECO stage took [expr {[clock seconds] - $start}] s"
 write_db $::env(PSET_OUT)
 write_def [file rootname $::env(PSET_OUT)].def
 
-extract eco_after
+extract_corners [file join $reports eco_after]
 report_state "routed, after the ECO"
 report_check_types -max_slew -max_capacitance -violators > [file join $reports eco_electrical.rpt]
 report_design_area

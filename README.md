@@ -93,7 +93,19 @@ time on r16's route and failed in its own detailed route (DRT-1010 on 97
 untouched nets, then 546,079 markers after one iteration with those
 nets' wires redrawn, while a detailed route of the unchanged database, or
 of one taken through the stage's steps without the repair, read it with
-23). It is off by default until that is found. Of the project's
+23). The cause is now found: the stage extracted its parasitics in its own
+session, and extraction puts every wire in its own order, which the
+detailed router then misreads (one net's wires compared before and after
+`extract_parasitics` on r16's database). The stage now reads parasitics
+from an extraction run of its own (`flow/scripts/extract.tcl`), also
+unroutes nets that gained or lost a pin, and buffers clock nets whose pins
+come near the clock-pin slew limit. Its first run with the separate
+extraction on r16's route read the database without DRT-1010 and its
+detailed route went from 21,502 markers after the first iteration to 1,518
+in the fifth, where this commit was made; that run had not ended, and the
+clock-net buffering was tried only on the database alone (two gate output
+nets, `u_lane0/read_clk` and one of lane 1's score gates), not in the
+stage. The ECO stays off by default until a run ends clean. Of the project's
 own checks, the clock insertion delay now passes (3.415 ns at the latest
 sink), and the trunk's met4/met5 share stays a miss (88.0%).
 
