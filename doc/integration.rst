@@ -460,22 +460,21 @@ Open items
 
    * - item
      - figure and state
-   * - routing
-     - 2,375 overflowing tracks in global routing after the trees, and 782
-       router markers after a capped detailed route of eight iterations
-       (r13), 367 of them where the lane column meets the delay SRAMs' read
-       channel
-   * - DRC, LVS and antennas
-     - 8 rules broken with 642 markers, 25 shorts, 4,403 wires touching
-       the SRAMs' inner met1, 882 nets over the antenna ratio (r13)
+   * - antennas
+     - 154 nets over the antenna ratio (r16); DRC (236 KLayout rules) and
+       LVS are clean and the detailed route ended with no marker (r16)
    * - setup inside the block
-     - -0.425 ns at ss in func (r13, estimate)
+     - -0.436 ns at ss in func on 7 endpoints, and -0.281 ns at ss in shift
+       on one (r16, estimate); hold passes at ss, tt and ff
    * - clock trees
-     - insertion 3.585 ns against 3.5 ns, port-register skew 0.578 ns
-       against 0.5 ns, trunk on met4 and met5 82.3% against 95% (r13)
+     - clock-pin slew 153.08 ps at tt against 150 ps (7 pins), trunk on met4
+       and met5 88.0% against 95% (r16); the insertion delay (3.415 ns
+       against 3.5 ns) and the port-register skew (0.396 ns against 0.5 ns)
+       pass (r16)
    * - slew and capacitance
-     - 804 pins over 0.9 ns and 84 over their capacitance limit at ss
-       (r13)
+     - 3,685 pins over 0.9 ns and 119 over their capacitance limit at ss
+       (r16); the routed ECO that would repair them and the four items
+       above has not yet ended a run (``runs/r17_eco.rst``)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.110 mm2 against the goal of 3.903 mm2
@@ -489,7 +488,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.072% with every met5 strap as a source (r13, estimate). The bump or
+     - 0.072% with every met5 strap as a source (r16, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

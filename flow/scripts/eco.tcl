@@ -145,15 +145,46 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Cells that the repair resized were locked with the rest, and legalization
 # left 334 overlaps and 13 cells out of their rows with them (r16), so they
-# are set free again.
+# are set free again, and so are the unchanged cells (well taps apart) whose
+# origin lies in a 10 um square that a new or resized cell, widened by 10 um
+# on each side, touches. With only the changed cells free,
+# legalization on r17's route moved 50 of the 536 by over 50 um and one by
+# 167 um (a buffer of lane 1's position table, upsized in the packed rows at
+# the table's read pins), and two thirds of the detailed route's markers
+# then lay round that table's north-east corner, where they stalled near
+# 800; with the neighbours free, legalization shifts them a little instead
+# (runs/r17_eco.rst).
+set neighbourhood [to_dbu 10]
+set changed_bins [dict create]
 set resized 0
-foreach inst $locked {
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
     incr resized
   }
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $neighbourhood) / $neighbourhood}]} {$bx <= ([$box xMax] + $neighbourhood) / $neighbourhood} {incr bx} {
+    for {set by [expr {([$box yMin] - $neighbourhood) / $neighbourhood}]} {$by <= ([$box yMax] + $neighbourhood) / $neighbourhood} {incr by} {
+      dict set changed_bins [list $bx $by] 1
+    }
+  }
 }
-puts "$resized resized cells set free for legalization"
+set neighbours 0
+foreach inst $locked {
+  if {[$inst getPlacementStatus] ne "LOCKED" || [string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[dict exists $changed_bins [list [expr {$x / $neighbourhood}] [expr {$y / $neighbourhood}]]]} {
+    $inst setPlacementStatus PLACED
+    incr neighbours
+  }
+}
+puts "$resized resized cells and $neighbours cells beside a changed one set free for legalization"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {200 40}
 foreach inst $locked {
@@ -208,13 +239,31 @@ proc route_changes {} {
   global trunk_rule reports signal_layers
   set keep_outs [met5_keep_out $trunk_rule]
   set_routing_layers -signal met1-met5 -clock met4-met5
-  detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
+  set report [file join $reports eco_drc.rpt]
+  file delete -force {*}[glob -nocomplain [file join $reports eco_drc*]]
+  set route_start [clock seconds]
+  detailed_route -output_drc $report -drc_report_iter_step 4 -verbose 1
   foreach obstruction $keep_outs {
     odb::dbObstruction_destroy $obstruction
   }
   set_routing_layers -signal $signal_layers -clock met4-met5
+  # The router writes its report only when markers remain
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  puts "ECO detailed route took [expr {[clock seconds] - $route_start}] s and left $markers markers"
 }
 route_changes
+# The repaired route is kept apart as well, so that the antenna rounds can
+# be judged, or run again, from it in a session of their own
+write_db [file rootname $::env(PSET_OUT)]_repaired.odb
 
 # Antennas
 # New and rerouted long nets can break the antenna rule again, so repair and

@@ -87,27 +87,32 @@ last gaps, which removed r15's last markers (0293838). Its whole sign-off
 run leaves five checks open, each listed in `signoff/pending`: 154 antenna
 nets, setup at ss (-0.436 ns in func, -0.281 ns in shift), 3,685 pins over
 the slew limit and 119 over their capacitance limit, the clock-pin slew
-at tt (153 ps against 150), and the die area. The routed ECO stage, which
-would repair the first four on extracted parasitics, ran for the first
-time on r16's route and failed in its own detailed route (DRT-1010 on 97
-untouched nets, then 546,079 markers after one iteration with those
-nets' wires redrawn, while a detailed route of the unchanged database, or
-of one taken through the stage's steps without the repair, read it with
-23). The cause is now found: the stage extracted its parasitics in its own
-session, and extraction puts every wire in its own order, which the
-detailed router then misreads (one net's wires compared before and after
-`extract_parasitics` on r16's database). The stage now reads parasitics
-from an extraction run of its own (`flow/scripts/extract.tcl`), also
-unroutes nets that gained or lost a pin, and buffers clock nets whose pins
-come near the clock-pin slew limit. Its first run with the separate
-extraction on r16's route read the database without DRT-1010 and its
-detailed route went from 21,502 markers after the first iteration to 1,518
-in the fifth, where this commit was made; that run had not ended, and the
-clock-net buffering was tried only on the database alone (two gate output
-nets, `u_lane0/read_clk` and one of lane 1's score gates), not in the
-stage. The ECO stays off by default until a run ends clean. Of the project's
-own checks, the clock insertion delay now passes (3.415 ns at the latest
-sink), and the trunk's met4/met5 share stays a miss (88.0%).
+at tt (153 ps against 150), and the die area. The routed ECO stage would
+repair the first four on extracted parasitics, but it has not yet ended a
+run clean, so it stays off by default (`PSET_ECO=off`) and every figure
+above is r16's. Its first run on r16's route failed on DRT-1010, caused by
+extracting parasitics in the routing session (`runs/r16_route.rst`); the
+stage now reads them from an extraction run of its own. r17
+(`runs/r17_eco.rst`) rebuilt the route on a fresh build folder, where it
+repeated r16's, and ran the stage on it twice (a third run was stopped
+early). With every unchanged cell
+locked, legalization carried some upsized buffers of lane 1's position
+table up to 167 um along the packed channel between lane 1's tables. The
+detailed route's markers then stalled near 800 round the table's
+north-east corner (818 after nine iterations). With the cells next to
+each changed cell set free as well (now in the stage), the repair's route
+ended clean after 17 iterations (96 minutes), though it stalled for a while
+at the same corner, where the full route also had its hardest spot. The
+antenna check then found 167 nets over the ratio, and the first antenna
+round's detailed route, in the same session, counted 30,624 markers after
+its first iteration, for a cause not yet known. That route had not ended
+when this was committed, so no ECO result exists yet; the stage now also
+saves the repaired route before its antenna rounds. Of the project's own
+checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
+(88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
+along the die's west edge, where the western nodes' met4 legs meet the
+edge's power straps, and most of the rest in pin access and in legs
+through the channels between the tables.
 
 Also open: release 1.0, which waits for closure's final whole run. The
 reviews of the floorplan (R17 to R25), of the clock entry (R26, R27) and
