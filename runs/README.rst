@@ -180,11 +180,11 @@ their figures with it.
      - 0 router markers after the 34th iteration; DRC and LVS clean
      - 502,185 at sign-off
    * - r17 routed ECO trials
-     - 9771077 flow to routing, 818909b RTL; the ECO of the recording commit, less its saving of the repaired route
-     - route as r16's; routed ECO runs, none ended, no sign-off run (``r17_eco.rst``)
+     - 9771077 flow to routing, 818909b RTL; the ECO of 21e6f27 less its saving of the repaired route
+     - route as r16's; routed ECO runs, none ended, no sign-off run; antenna round trials (``r17_eco.rst``)
      - -0.433 before the ECO (ss, func, extracted)
      - -1.454 before the ECO
      - +0.062 before the ECO
      - as r16
-     - route clean as r16; the ECO repair's detailed route 818 markers after nine iterations with only the changed cells free; with the neighbours free as well, 0 after 17, then 167 antenna nets and 30,624 markers after the antenna round's first iteration, not ended
+     - route clean as r16; the ECO repair's detailed route 818 markers after nine iterations with only the changed cells free; with the neighbours free as well, 0 after 17, then 167 antenna nets, 1,588 diodes from a three-iteration antenna repair and 30,624 markers after that round's first iteration; stopped
      - as r16

@@ -57,8 +57,9 @@ The stage now also sets free the unchanged cells whose origin lies in a
 10 um square that a new or resized cell, widened by 10 um on each side,
 touches (well taps stay locked), so that legalization can shift them a
 little. Run on the same routed database and parasitics (the stage's
-commands by hand, ``-threads 8``, with the stage's code as committed; its
-comments were reworded after the run):
+commands by hand, ``-threads 8``, with the stage's code of 21e6f27 less
+its saving of the repaired route; its comments were reworded after the
+run):
 
 * the repair made the same changes (475 resized, 53 and 1 buffers, the two
   clock buffers);
@@ -86,16 +87,41 @@ east along the channel) and two of lane 1's buffers at the corner
 
 The antenna check after that route found 167 nets over the ratio (r16's
 route: 154). The first round's repair and its detailed route followed in
-the same session, and that route counted 30,624 markers after its first
-iteration, more than the repair's own route had (22,193), though the
-antenna repair had changed only diodes and the nets behind them. The cause
-is not known here: the antenna repair's incremental global route, the
-guide redraw after it, or a second detailed route in one session may each
-send more nets back to the router. The route was still running when this
-record was written; the stage had written no database yet, so the clean
-repaired route was not kept. The stage now writes it
-(``6_final_repaired.odb``) before the antenna rounds, so that they can be
-judged from it in a session of their own.
+the same session: the repair warned that it should make only one iteration
+on a detailed route (GRT-0121), made the stage's three anyway and inserted
+1,114, 283 and 191 diodes and 11 jumpers, and the round's detailed route
+counted 30,624 and 9,157 markers after its first two iterations. The run
+was stopped there, since the stage had written no database and could not
+end in the session; the clean repaired route was therefore not kept.
+
+Two short runs then took the antenna round alone, in a fresh session, from
+r17's routed database without the ECO (154 antenna nets), through the
+first two iterations of the detailed route (``-droute_end_iter 2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - diodes and jumpers
+     - markers after the detailed route's first two iterations
+   * - ``repair_antennas -iterations 3 -ratio_margin 30``
+     - 971, 366 and 324 diodes, 8 jumpers
+     - 15,599 and 3,915
+   * - ``repair_antennas -iterations 1 -ratio_margin 30``
+     - 971 diodes
+     - 10,520 and 1,974
+
+So most of the markers follow the diodes dropped into a routed block
+(about six for each net). The round inside the ECO's session counted
+about twice as many as the fresh session with as many diodes; whether a
+second detailed route in one session adds to them is not settled here,
+since that round also followed the repair's changes. The stage now
+repairs with one iteration a round, and its loop of up to three rounds,
+each with a detailed route, stands for the repair's own iterations. It
+also writes the repaired route (``6_final_repaired.odb``) before its
+antenna rounds, so that they can be judged from it in a session of their
+own. How long such a route takes to clear its markers is not measured
+here.
 
 Where this leaves the ECO
 -------------------------
@@ -104,9 +130,9 @@ The stage stays off by default (``PSET_ECO=off``), so no figure of the
 README changes: they remain r16's, which r17's route repeats, and no
 sign-off run was made on an ECO result. The repair's route can end clean
 in about 100 minutes; the antenna rounds after it are the open part. Next:
-run the antenna round from the saved repaired database in a session of its
-own and compare its first iteration with 30,624, and make the crowded
-corner take the repair more easily: either keep the
+run the stage whole and time its antenna rounds (a round with fewer
+diodes, such as a smaller ratio margin, may route faster), and make the
+crowded corner take the repair more easily: either keep the
 largest buffers out of the ECO's repair where their pins land in packed
 rows, or give the corner more routing room in the flow itself (a soft
 blockage over the channel's mouth during placement, like the one at the

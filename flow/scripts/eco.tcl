@@ -274,8 +274,14 @@ for {set round 0} {$round < 3} {incr round} {
   if {$antenna_nets == 0} {
     break
   }
+  # One iteration a round: on a detailed route the repair warns that it
+  # should make only one (GRT-0121), and with three it went on adding
+  # diodes to the same nets (r17: 1,114, 283 and 191 diodes and 11 jumpers
+  # for 167 nets), after which the round's detailed route counted 30,624
+  # markers after its first iteration. The rounds of this loop, each with a
+  # detailed route, take the place of the repair's own iterations.
   set trunk_nets [trunk_rule_off $trunk_rule]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   guide_detours
   trunk_rule_on $trunk_rule $trunk_nets
   check_placement

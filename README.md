@@ -104,10 +104,14 @@ each changed cell set free as well (now in the stage), the repair's route
 ended clean after 17 iterations (96 minutes), though it stalled for a while
 at the same corner, where the full route also had its hardest spot. The
 antenna check then found 167 nets over the ratio, and the first antenna
-round's detailed route, in the same session, counted 30,624 markers after
-its first iteration, for a cause not yet known. That route had not ended
-when this was committed, so no ECO result exists yet; the stage now also
-saves the repaired route before its antenna rounds. Of the project's own
+round's repair, run with three iterations although on a detailed route it
+warns that it should make one, dropped 1,588 diodes into the routed block;
+its detailed route counted 30,624 markers after its first iteration. The
+run was stopped, so no ECO result exists yet. Two short runs of the round
+alone, in a fresh session on r17's route, put most of the markers down to
+the diodes (15,599 with three iterations, 10,520 with one). The stage now repairs with one iteration a round and
+saves the repaired route before its antenna rounds; it has not been run
+whole since. Of the project's own
 checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
 (88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
 along the die's west edge, where the western nodes' met4 legs meet the
