@@ -38,7 +38,7 @@ OPENROAD := PSET_MACROS=$(abspath $(MACROS)) NUM_CORES=$(NUM_CORES) \
 # build/ may be a link to a folder that does not exist yet.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: all synth floorplan gplace scan place cts route eco gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture routed-picture congestion-picture clean FORCE
+.PHONY: all synth floorplan gplace scan place cts route repair eco gds clock-report route-report ci ci-function ci-flow ci-early check check-broken picture routed-picture congestion-picture clean FORCE
 all: place
 
 # Continuous integration: sign-off's function checks on the RTL, the flow
@@ -60,6 +60,7 @@ scan: $(OUT)/scanned.odb
 place: $(OUT)/placed.odb
 cts: $(OUT)/cts.odb
 route: $(FINAL)/5_2_route.odb
+repair: $(FINAL)/5_3_repaired.odb
 eco: $(FINAL)/6_final.odb
 
 ci-flow: gplace
@@ -167,24 +168,33 @@ $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 	PSET_IN=$(OUT)/cts.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Routed ECO: repair on extracted parasitics, antennas, fill
-# PSET_ECO=on runs it; off passes the routed database on unchanged. The
-# parasitics come from an extraction run of their own (scripts/extract.tcl
-# says why).
+# Routed ECO: repair on extracted parasitics, then antennas and fill
+# PSET_ECO=on runs both stages; off passes the routed database on
+# unchanged. The repair's parasitics come from an extraction run of their
+# own (scripts/extract.tcl says why). The repaired route is saved between
+# the stages, so that a change to the antenna rounds redoes only them.
 PSET_ECO ?= off
 export PSET_ECO
-ECO_TCL := flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
+ECO_TCL := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
+ANTENNA_TCL := flow/scripts/antenna.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
 $(OUT)/eco.stamp: $(FINAL)/5_2_route.odb FORCE
 	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) $(ECO_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
 
-$(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/eco.stamp
+$(FINAL)/5_3_repaired.odb: $(OUT)/eco.stamp
 	@mkdir -p $(OUT)/reports
 	if [ "$(PSET_ECO)" = on ]; then \
 		PSET_IN=$(FINAL)/5_2_route.odb PSET_EXTRACT=$(OUT)/reports/eco_before \
 			$(OPENROAD) flow/scripts/extract.tcl || exit 1; \
 	fi 2>&1 | tee $(LOGS)/eco.log
-	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
+	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(LOGS)/eco.log
+
+$(OUT)/antenna.stamp: $(FINAL)/5_3_repaired.odb FORCE
+	$(call stamp,$(FINAL)/5_3_repaired.odb $(COMMON_TCL) $(ANTENNA_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
+
+$(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/antenna.stamp
+	PSET_IN=$(FINAL)/5_3_repaired.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
+		$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
 
 # Clock and routing reports
 clock-report: $(OUT)/cts.odb

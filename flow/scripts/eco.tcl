@@ -1,56 +1,10 @@
-# pset routed ECO: timing and electrical repair on extracted parasitics, then antennas
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] guides.tcl]
-source [file join [file dirname [info script]] extract.tcl]
-
-load_design $::env(PSET_IN)
-set ::clock_tree_built 1
-read_mode func
-set_routing_layers -signal $signal_layers -clock met4-met5
-set block [ord::get_db_block]
-set reports $::env(PSET_REPORTS)
-file mkdir $reports
-set start [clock seconds]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  error "the routed database has no clock_trunk rule"
-}
-
-# A dirty route, one that the detailed router left with violations, is
-# passed on unchanged: each incremental route on such a database reruns the
-# whole detailed route. Overflow that the global route left and the detailed
-# router cleared does not count.
-#
-# With PSET_ECO off, the routed database is passed on as well.
-set route_drc [file join $reports route_drc.rpt]
-set dirty [expr {[file exists $route_drc] && [file size $route_drc] > 0}]
-if {$::env(PSET_ECO) ni {on off}} {
-  error "PSET_ECO is $::env(PSET_ECO), neither on nor off"
-}
-if {$::env(PSET_ECO) eq "off"} {
-  puts "PSET_ECO is off: no ECO, the routed database is passed on"
-  write_db $::env(PSET_OUT)
-  write_def [file rootname $::env(PSET_OUT)].def
-  exit
-}
-if {$dirty} {
-  puts "the route is dirty ($route_drc): no ECO, the database is passed on"
-  write_db $::env(PSET_OUT)
-  write_def [file rootname $::env(PSET_OUT)].def
-  exit
-}
+# pset routed ECO, first stage: timing and electrical repair on extracted parasitics
+# The antenna rounds and fill follow in antenna.tcl.
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_open 0
 
 # Parasitics from the routed wires, extracted by a separate run before this
 # one (scripts/extract.tcl says why)
-proc report_state {title} {
-  puts "$title"
-  report_worst_slack -max -digits 3
-  report_tns -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -min -digits 3
-  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-}
-
 read_corners [file join $reports eco_before]
 report_state "routed, before the ECO"
 
@@ -234,70 +188,12 @@ guide_detours
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 
-# Detailed route of the changed nets, with met5 kept for the trunks
-proc route_changes {} {
-  global trunk_rule reports signal_layers
-  set keep_outs [met5_keep_out $trunk_rule]
-  set_routing_layers -signal met1-met5 -clock met4-met5
-  set report [file join $reports eco_drc.rpt]
-  file delete -force {*}[glob -nocomplain [file join $reports eco_drc*]]
-  set route_start [clock seconds]
-  detailed_route -output_drc $report -drc_report_iter_step 4 -verbose 1
-  foreach obstruction $keep_outs {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set_routing_layers -signal $signal_layers -clock met4-met5
-  # The router writes its report only when markers remain
-  set markers 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr markers
-      }
-    }
-    close $channel
-  }
-  puts "ECO detailed route took [expr {[clock seconds] - $route_start}] s and left $markers markers"
-}
-route_changes
-# The repaired route is kept apart as well, so that the antenna rounds can
-# be judged, or run again, from it in a session of their own
-write_db [file rootname $::env(PSET_OUT)]_repaired.odb
-
-# Antennas
-# New and rerouted long nets can break the antenna rule again, so repair and
-# routing repeat until the check is clean, at most three times.
-for {set round 0} {$round < 3} {incr round} {
-  set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
-  puts "antenna round $round: $antenna_nets nets over the ratio"
-  if {$antenna_nets == 0} {
-    break
-  }
-  # One iteration a round: on a detailed route the repair warns that it
-  # should make only one (GRT-0121), and with three it went on adding
-  # diodes to the same nets (r17: 1,114, 283 and 191 diodes and 11 jumpers
-  # for 167 nets), after which the round's detailed route counted 30,624
-  # markers after its first iteration. The rounds of this loop, each with a
-  # detailed route, take the place of the repair's own iterations.
-  set trunk_nets [trunk_rule_off $trunk_rule]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-  guide_detours
-  trunk_rule_on $trunk_rule $trunk_nets
-  check_placement
-  route_changes
-}
-
-# Fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement
-global_connect
-puts "ECO stage took [expr {[clock seconds] - $start}] s"
-
+# Detailed route of the changed nets
+set markers [route_changes $trunk_rule $reports eco]
+puts "ECO repair stage took [expr {[clock seconds] - $start}] s"
 write_db $::env(PSET_OUT)
-write_def [file rootname $::env(PSET_OUT)].def
 
-extract_corners [file join $reports eco_after]
-report_state "routed, after the ECO"
-report_check_types -max_slew -max_capacitance -violators > [file join $reports eco_electrical.rpt]
-report_design_area
+# Timing of the repaired route, on a fresh extraction after the database is
+# written (extraction reorders the wires; scripts/extract.tcl says why)
+extract_corners [file join $reports eco_repaired]
+report_state "routed, after the repair"

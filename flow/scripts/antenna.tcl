@@ -1,0 +1,51 @@
+# pset routed ECO, second stage: antenna rounds on the repaired route, then fill
+# The repair before it is eco.tcl; both stages pass their database on
+# unchanged with PSET_ECO off or on a dirty route (eco_common.tcl).
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_open 1
+
+remove_fillers
+global_route_setup
+
+# Antennas
+# New and rerouted long nets can break the antenna rule again, so repair and
+# routing repeat until the check is clean, at most three times. The repair
+# keeps every placed cell where it is and places only the diodes.
+set antenna_nets -1
+for {set round 0} {$round < 3} {incr round} {
+  set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
+  puts "antenna round $round: $antenna_nets nets over the ratio"
+  if {$antenna_nets == 0} {
+    break
+  }
+  # One iteration a round: on a detailed route the repair warns that it
+  # should make only one (GRT-0121), and with three it went on adding
+  # diodes to the same nets (r17: 1,114, 283 and 191 diodes and 11 jumpers
+  # for 167 nets), after which the round's detailed route counted 30,624
+  # markers after its first iteration. The rounds of this loop, each with a
+  # detailed route, take the place of the repair's own iterations.
+  set trunk_nets [trunk_rule_off $trunk_rule]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  guide_detours
+  trunk_rule_on $trunk_rule $trunk_nets
+  check_placement
+  route_changes $trunk_rule $reports antenna_$round
+}
+if {$antenna_nets > 0} {
+  set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
+  puts "after three antenna rounds: $antenna_nets nets over the ratio"
+}
+
+# Fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+puts "antenna stage took [expr {[clock seconds] - $start}] s"
+
+write_db $::env(PSET_OUT)
+write_def [file rootname $::env(PSET_OUT)].def
+
+extract_corners [file join $reports eco_after]
+report_state "routed, after the ECO"
+report_check_types -max_slew -max_capacitance -violators > [file join $reports eco_electrical.rpt]
+report_design_area
