@@ -50,6 +50,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Parasitics of the nets that the repair changes
+# With no source set, the resizer estimated each net that it changed by
+# wire load models (EST-0027): in r18's first run it drove a 0.073 pF net
+# with a clkbuf_1 (1.34 ns slew), and setup at ss on the extraction after
+# the route was -1.711 ns, against -0.433 ns before. The unchanged nets keep
+# the extracted parasitics, and the changed ones get the placement estimate
+# (Steiner trees and the kit's wire RC). The detailed_routing source, which
+# estimates them from the global route, stopped repair_design with RSZ-0074
+# (no tree from the global route for a net of lane 1's selection). The
+# source needs the detailed placer's grid, which a detailed placement with
+# every cell locked sets up without moving any; without it the first
+# inserted buffer ended the run (signal 8 in the placer's position check).
+detailed_placement
+est::set_parasitics_src placement
+
 # Clock pins near the clock-pin slew limit
 # Sign-off judges clock-pin slew at the typical corner against 150 ps; this
 # stage loads the slow and fast corners only. On r16's sign-off the slowest
