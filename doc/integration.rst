@@ -474,7 +474,7 @@ Open items
    * - slew and capacitance
      - 3,685 pins over 0.9 ns and 119 over their capacitance limit at ss
        (r16); the routed ECO that would repair them and the four items
-       above has not yet ended a run (``runs/r17_eco.rst``)
+       above has not yet ended a run (``runs/r18_eco.rst``)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.110 mm2 against the goal of 3.903 mm2

@@ -188,3 +188,12 @@ their figures with it.
      - as r16
      - route clean as r16; the ECO repair's detailed route 818 markers after nine iterations with only the changed cells free; with the neighbours free as well, 0 after 17, then 167 antenna nets, 1,588 diodes from a three-iteration antenna repair and 30,624 markers after that round's first iteration; stopped
      - as r16
+   * - r18 routed ECO in two stages
+     - ff9d4cf (first run), 83e7239 (second repair), 5e33da8 (antenna stage, not run whole); r17's route, 818909b RTL
+     - repair and its detailed route, twice; antenna round stopped (DRT-0206); no sign-off run (``r18_eco.rst``)
+     - -0.433 before the ECO; -1.711 after the first repair's route (no parasitics source); second repair +0.110 on its own estimate, its route not ended
+     - -1.454 before; -18.657 after the first repair's route
+     - +0.062 before; +0.048 after the first repair's route; second repair +0.056 on its own estimate
+     - as r16
+     - the first repair's route 0 markers after 17 iterations (as r17's); the antenna round 10,552, 2,207, 1,762 and 793 markers, then DRT-0206 on ten trunk nets and the fabric clock's port-buffer net; the second repair's route 217 markers after eleven iterations, not ended
+     - as r16

@@ -87,31 +87,33 @@ last gaps, which removed r15's last markers (0293838). Its whole sign-off
 run leaves five checks open, each listed in `signoff/pending`: 154 antenna
 nets, setup at ss (-0.436 ns in func, -0.281 ns in shift), 3,685 pins over
 the slew limit and 119 over their capacitance limit, the clock-pin slew
-at tt (153 ps against 150), and the die area. The routed ECO stage would
+at tt (153 ps against 150), and the die area. The routed ECO would
 repair the first four on extracted parasitics, but it has not yet ended a
-run clean, so it stays off by default (`PSET_ECO=off`) and every figure
-above is r16's. Its first run on r16's route failed on DRT-1010, caused by
-extracting parasitics in the routing session (`runs/r16_route.rst`); the
-stage now reads them from an extraction run of its own. r17
-(`runs/r17_eco.rst`) rebuilt the route on a fresh build folder, where it
-repeated r16's, and ran the stage on it twice (a third run was stopped
-early). With every unchanged cell
-locked, legalization carried some upsized buffers of lane 1's position
-table up to 167 um along the packed channel between lane 1's tables. The
-detailed route's markers then stalled near 800 round the table's
-north-east corner (818 after nine iterations). With the cells next to
-each changed cell set free as well (now in the stage), the repair's route
-ended clean after 17 iterations (96 minutes), though it stalled for a while
-at the same corner, where the full route also had its hardest spot. The
-antenna check then found 167 nets over the ratio, and the first antenna
-round's repair, run with three iterations although on a detailed route it
-warns that it should make one, dropped 1,588 diodes into the routed block;
-its detailed route counted 30,624 markers after its first iteration. The
-run was stopped, so no ECO result exists yet. Two short runs of the round
-alone, in a fresh session on r17's route, put most of the markers down to
-the diodes (15,599 with three iterations, 10,520 with one). The stage now repairs with one iteration a round and
-saves the repaired route before its antenna rounds; it has not been run
-whole since. Of the project's own
+run, so it stays off by default (`PSET_ECO=off`) and every figure above
+is r16's. r17 (`runs/r17_eco.rst`) made the repair's detailed route end
+clean by setting the cells next to each changed cell free for
+legalization. r18 (`runs/r18_eco.rst`) split the ECO into two stages, the
+repair (`make repair`, which saves `5_3_repaired.odb`) and the antenna
+rounds with the fill (`make eco`), and ran both on r17's route. Its first
+repair left setup at ss at -1.711 ns on the extraction after its route
+(from -0.433 ns): with no parasitics source set, the resizer had
+estimated every net that it changed by wire load models. The repair now
+estimates the changed nets from placement and keeps the extracted
+parasitics on the others; on its own estimate it then leaves setup at
++0.110 ns. That second repair's detailed route had not ended when this
+was written (217 markers after eleven iterations, slower than the first
+run's). The antenna round on the first repaired
+route (167 nets, 1,114 diodes) stopped with DRT-0206 after four
+iterations, ten trunk nets and the fabric clock's port-buffer net having
+lost the connection to some of their pins. A detailed route on the
+repaired database with no change at all stops the same way: the trunk
+wires that the repair's route wrote do not read back as that route left
+them. With the trunk nets' wires removed first, so that the router draws
+them again from their guides, the same route ran without the error, and
+the antenna stage now does that before each round's route. A capped run
+of the changed stage on the first repaired route passed the fourth
+iteration without the error (933 markers); the whole stage has not been
+run since. Of the project's own
 checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
 (88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
 along the die's west edge, where the western nodes' met4 legs meet the
@@ -152,7 +154,7 @@ a0ac341 while a detailed route on 14 threads shared it, and 45 minutes for commi
 about 20 (CI's own run of 640749f took 14 minutes). The bench, coverage and mutant runs, which run in parallel, take
 most of it.
 
-Other targets: `make place`, `make cts`, `make route`, `make eco`, `make gds`,
+Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair), `make eco` (its antenna rounds and fill), `make gds`,
 `make handoff`, `make port-report`, `make signoff` (every stage, the hand-off views, the whole
 sign-off and the design checks),
 `make design-checks`, `make picture`, `make routed-picture`, `make congestion-picture` and `make check`.
