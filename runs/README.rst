@@ -195,5 +195,5 @@ their figures with it.
      - -1.454 before; -18.657 after the first repair's route
      - +0.062 before; +0.048 after the first repair's route; second repair +0.056 on its own estimate
      - as r16
-     - the first repair's route 0 markers after 17 iterations (as r17's); the antenna round 10,552, 2,207, 1,762 and 793 markers, then DRT-0206 on ten trunk nets and the fabric clock's port-buffer net; the second repair's route 217 markers after eleven iterations, not ended
+     - the first repair's route 0 markers after 17 iterations (as r17's); the antenna round 10,552, 2,207, 1,762 and 793 markers, then DRT-0206 on ten trunk nets and the fabric clock's port-buffer net; the second repair's route 199 markers after twelve iterations, not ended; the changed antenna stage, route capped at six iterations, 534 markers and no DRT-0206, then 36 antenna nets
      - as r16

@@ -136,9 +136,13 @@ its detailed route capped at six iterations (6 threads), repaired the
 same 167 nets with 1,114 diodes, unrouted 125 trunk nets (the repair had
 unrouted the other five) and counted 11,483, 2,287, 1,827 and 933
 markers after four iterations, with no DRT-0206 at the end of the
-fourth, where both runs above had stopped. It was still routing at the
-recording commit, so whether the round ends clean is not known; the
-whole stage has not been run with the change.
+fourth, where both runs above had stopped. Its fifth and sixth
+iterations left 669 and 603 markers, its report at the end held 534, it
+took 3,104 s, and the router's connectivity check at its end passed. The
+antenna check then found 36 nets over the ratio on that unfinished route
+(against 167 before the round). The run was in its second round at the
+recording commit, so whether a round ends clean is not known; the whole
+stage has not been run with the change.
 
 Second run: the repair with the placement source
 ------------------------------------------------
@@ -154,10 +158,10 @@ capacitance violations and resized 407 cells and inserted 61 buffers in
 buffer. With 14,362 neighbours free, legalization moved cells by 13,002 um
 in all, the largest move 165 um, and 1,840 nets lost their wires. The
 detailed route's markers after each iteration: 22,034, 3,957, 3,024,
-1,158, 780, 529, 406, 366, 308, 308 and 217, more than the first run's
-from the fourth iteration on (877 there, and 183 after ten). Its twelfth iteration had run for over 30 minutes, most of it on
-few threads, when this record was written, so the run had not ended and
-no timing after the route exists yet.
+1,158, 780, 529, 406, 366, 308, 308, 217 and 199, more than the first run's
+from the fourth iteration on (877 there, and 183 after ten). Its twelfth iteration took about 55 minutes, most of it on few threads,
+and left 199; the thirteenth was running at the recording commit, so the
+run had not ended and no timing after the route exists.
 
 Where this leaves the ECO
 -------------------------

@@ -101,7 +101,7 @@ estimated every net that it changed by wire load models. The repair now
 estimates the changed nets from placement and keeps the extracted
 parasitics on the others; on its own estimate it then leaves setup at
 +0.110 ns. That second repair's detailed route had not ended when this
-was written (217 markers after eleven iterations, slower than the first
+was written (199 markers after twelve iterations, slower than the first
 run's). The antenna round on the first repaired
 route (167 nets, 1,114 diodes) stopped with DRT-0206 after four
 iterations, ten trunk nets and the fabric clock's port-buffer net having
@@ -110,10 +110,11 @@ repaired database with no change at all stops the same way: the trunk
 wires that the repair's route wrote do not read back as that route left
 them. With the trunk nets' wires removed first, so that the router draws
 them again from their guides, the same route ran without the error, and
-the antenna stage now does that before each round's route. A capped run
-of the changed stage on the first repaired route passed the fourth
-iteration without the error (933 markers); the whole stage has not been
-run since. Of the project's own
+the antenna stage now does that before each round's route. A run of the
+changed stage on the first repaired route, its route capped at six
+iterations, ended that route without the error (534 markers left), and
+the check then found 36 nets over the ratio, against 167; the whole
+stage has not been run since. Of the project's own
 checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
 (88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
 along the die's west edge, where the western nodes' met4 legs meet the
