@@ -28,34 +28,72 @@ proc unroute_trunk {rule} {
   puts "$count trunk nets unrouted, to be routed again from their guides"
 }
 
+# Caps the detailed route that route_changes runs at count iterations, by
+# passing -droute_end_iter to each detailed_route call made meanwhile
+proc route_capped {count trunk_rule reports prefix} {
+  rename ::detailed_route ::detailed_route_uncapped
+  proc ::detailed_route {args} "::detailed_route_uncapped {*}\$args -droute_end_iter $count"
+  try {
+    return [route_changes $trunk_rule $reports $prefix]
+  } finally {
+    rename ::detailed_route {}
+    rename ::detailed_route_uncapped ::detailed_route
+  }
+}
+
 # Antennas
 # New and rerouted long nets can break the antenna rule again, so repair and
 # routing repeat until the check is clean, at most three times. The repair
 # keeps every placed cell where it is and places only the diodes.
+# The first round's detailed route stops after six iterations, since the
+# next round's route goes on from its wires: its tail of iterations would
+# be spent on wires that the next round's diodes and trunk rerouting change
+# again. In r18 a round's route took 3,104 s for six iterations on 6 threads
+# and left 534 markers, and the check on it then found 36 nets over the
+# ratio, of 167 before the round. A round that finds no net over the ratio
+# after a capped route still routes, with no repair, so that the stage
+# always ends on an uncapped route.
+set capped_rounds 1
+set capped_iterations 6
+set route_open 0
 set antenna_nets -1
 for {set round 0} {$round < 3} {incr round} {
   set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
   puts "antenna round $round: $antenna_nets nets over the ratio"
-  if {$antenna_nets == 0} {
+  if {$antenna_nets == 0 && !$route_open} {
     break
   }
-  # One iteration a round: on a detailed route the repair warns that it
-  # should make only one (GRT-0121), and with three it went on adding
-  # diodes to the same nets (r17: 1,114, 283 and 191 diodes and 11 jumpers
-  # for 167 nets), after which the round's detailed route counted 30,624
-  # markers after its first iteration. The rounds of this loop, each with a
-  # detailed route, take the place of the repair's own iterations.
-  set trunk_nets [trunk_rule_off $trunk_rule]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-  guide_detours
-  trunk_rule_on $trunk_rule $trunk_nets
-  check_placement
+  if {$antenna_nets > 0} {
+    # One iteration a round: on a detailed route the repair warns that it
+    # should make only one (GRT-0121), and with three it went on adding
+    # diodes to the same nets (r17: 1,114, 283 and 191 diodes and 11
+    # jumpers for 167 nets), after which the round's detailed route counted
+    # 30,624 markers after its first iteration. The rounds of this loop,
+    # each with a detailed route, take the place of the repair's own
+    # iterations.
+    set trunk_nets [trunk_rule_off $trunk_rule]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    guide_detours
+    trunk_rule_on $trunk_rule $trunk_nets
+    check_placement
+  }
   unroute_trunk $trunk_rule
-  route_changes $trunk_rule $reports antenna_$round
+  if {$round < $capped_rounds} {
+    route_capped $capped_iterations $trunk_rule $reports antenna_$round
+    set route_open 1
+  } else {
+    route_changes $trunk_rule $reports antenna_$round
+    set route_open 0
+  }
 }
-if {$antenna_nets > 0} {
+if {$route_open} {
+  error "the antenna rounds ended on a capped detailed route"
+}
+# The check of a round that ran to the end follows that round's route, so
+# only the third round's route is checked here
+if {$round == 3} {
   set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
-  puts "after three antenna rounds: $antenna_nets nets over the ratio"
+  puts "after the antenna rounds: $antenna_nets nets over the ratio"
 }
 
 # Fill and supplies
