@@ -28,35 +28,25 @@ proc unroute_trunk {rule} {
   puts "$count trunk nets unrouted, to be routed again from their guides"
 }
 
-# Caps the detailed route that route_changes runs at count iterations, by
-# passing -droute_end_iter to each detailed_route call made meanwhile
-proc route_capped {count trunk_rule reports prefix} {
-  rename ::detailed_route ::detailed_route_uncapped
-  proc ::detailed_route {args} "::detailed_route_uncapped {*}\$args -droute_end_iter $count"
-  try {
-    return [route_changes $trunk_rule $reports $prefix]
-  } finally {
-    rename ::detailed_route {}
-    rename ::detailed_route_uncapped ::detailed_route
-  }
-}
-
 # Antennas
 # New and rerouted long nets can break the antenna rule again, so repair and
 # routing repeat until the check is clean, at most three times. The repair
 # keeps every placed cell where it is and places only the diodes.
-# The first round's detailed route stops after six iterations, since the
-# next round's route goes on from its wires: its tail of iterations would
-# be spent on wires that the next round's diodes and trunk rerouting change
-# again. In r18 a round's route took 3,104 s for six iterations on 6 threads
-# and left 534 markers, and the check on it then found 36 nets over the
-# ratio, of 167 before the round. A round that finds no net over the ratio
-# after a capped route still routes, with no repair, so that the stage
-# always ends on an uncapped route.
-set capped_rounds 1
-set capped_iterations 6
-set route_open 0
+# The routes of the first two rounds stop after a few iterations
+# (route_changes), since the next round's route goes on from their wires:
+# their tails of iterations would be spent on wires that the next round's
+# diodes and trunk rerouting change again. The repair stage's route is
+# capped for the same reason, so the third round's route, which runs to its
+# end, is the only one whose tail is spent. In r18 a round's route took
+# 3,104 s for six iterations on 6 threads and left 534 markers, and the
+# check on it then found 36 nets over the ratio, of 167 before the round.
+# A round that finds no net over the ratio after a capped route still
+# routes, with no repair, so that the stage always ends on an uncapped
+# route.
+set capped_rounds 2
 set antenna_nets -1
+# The repair stage's route was capped, so its wires are still to be finished
+set route_open 1
 for {set round 0} {$round < 3} {incr round} {
   set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
   puts "antenna round $round: $antenna_nets nets over the ratio"
@@ -78,13 +68,8 @@ for {set round 0} {$round < 3} {incr round} {
     check_placement
   }
   unroute_trunk $trunk_rule
-  if {$round < $capped_rounds} {
-    route_capped $capped_iterations $trunk_rule $reports antenna_$round
-    set route_open 1
-  } else {
-    route_changes $trunk_rule $reports antenna_$round
-    set route_open 0
-  }
+  set route_open [expr {$round < $capped_rounds}]
+  route_changes $trunk_rule $reports antenna_$round $route_open
 }
 if {$route_open} {
   error "the antenna rounds ended on a capped detailed route"

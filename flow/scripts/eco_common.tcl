@@ -63,15 +63,21 @@ proc report_state {title} {
 # Detailed route of the changed nets, with met5 kept for the trunks. Each
 # route deletes the previous one's marker reports (the prefix names the
 # stage), writes one every fourth iteration, and prints its time and the
-# markers left.
-proc route_changes {trunk_rule reports prefix} {
-  global signal_layers
+# markers left. A route whose wires a later route of the ECO goes on from
+# stops after capped_iterations (capped 1); see the antenna stage.
+set capped_iterations 6
+proc route_changes {trunk_rule reports prefix {capped 0}} {
+  global signal_layers capped_iterations
   set keep_outs [met5_keep_out $trunk_rule]
   set_routing_layers -signal met1-met5 -clock met4-met5
   set report [file join $reports ${prefix}_drc.rpt]
   file delete -force {*}[glob -nocomplain [file join $reports ${prefix}_drc*]]
   set route_start [clock seconds]
-  detailed_route -output_drc $report -drc_report_iter_step 4 -verbose 1
+  set cap {}
+  if {$capped} {
+    set cap [list -droute_end_iter $capped_iterations]
+  }
+  detailed_route -output_drc $report -drc_report_iter_step 4 -verbose 1 {*}$cap
   foreach obstruction $keep_outs {
     odb::dbObstruction_destroy $obstruction
   }
@@ -87,6 +93,7 @@ proc route_changes {trunk_rule reports prefix} {
     }
     close $channel
   }
-  puts "$prefix detailed route took [expr {[clock seconds] - $route_start}] s and left $markers markers"
+  set kind [expr {$capped ? "capped at $capped_iterations iterations" : "to its end"}]
+  puts "$prefix detailed route ($kind) took [expr {[clock seconds] - $route_start}] s and left $markers markers"
   return $markers
 }
