@@ -43,15 +43,19 @@ all: place
 
 # Continuous integration: sign-off's function checks on the RTL, the flow
 # through global placement with the project check, and sign-off's early
-# checks on the placed database.
+# checks on the placed database. The function checks run beside the flow,
+# each sign-off run in a folder of its own: one after the other they took
+# 24 and 18 minutes on 4 threads beside a detailed route (r19).
 SIGNOFF_CORES ?= $(NUM_CORES)
-ci: ci-function ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/pset.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	signoff run signoff/pset.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function \
+		--only lock,design,bench,coverage,mutants
 
 ci-early: gplace
-	signoff run signoff/pset.toml -j $(SIGNOFF_CORES) --early $(OUT)/gplaced.odb
+	signoff run signoff/pset.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early --early $(OUT)/gplaced.odb
 
 synth: $(SYNTH_DB)
 floorplan: $(OUT)/floorplan.odb
