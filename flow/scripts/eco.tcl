@@ -197,7 +197,7 @@ dict for {name net} $touched {
 }
 puts "$changed_cells cells new, resized or moved, $reconnected more nets with pins gained or lost, $rewired nets unrouted"
 
-# Guides of the rerouted nets
+# Guides of the rerouted nets (keep_guides in eco_common.tcl)
 # The incremental global route draws each rerouted net again on a map that
 # the routed nets already fill, and sends many on long detours: in r19's
 # first repair, u_lane0/u_window/net10480, whose driver had only been
@@ -206,75 +206,18 @@ puts "$changed_cells cells new, resized or moved, $reconnected more nets with pi
 # detailed route against 1,430 um before (1,280 um of it on met1), and
 # 0.696 pF against 0.323 pF; setup at ss in func fell to -1.501 ns from
 # -0.433 ns. A rerouted net whose pins all lie in gcells that its guides
-# from the routing stage cover keeps those guides; the others, the new
-# nets among them, take the incremental route's.
-proc guide_records {net} {
-  set records {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend records [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  return $records
-}
-proc guide_length {records} {
-  set length 0
-  foreach record $records {
-    lassign $record layer via x0 y0 x1 y1
-    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
-  }
-  return $length
-}
-set old_guides [dict create]
-dict for {name net} $touched {
-  set records [guide_records $net]
-  if {[llength $records]} {
-    dict set old_guides $name $records
-  }
-}
-
+# from the routing stage cover keeps those guides. One whose pins moved
+# out of them (a cell shifted by legalization across a gcell's edge) keeps
+# them too, with the incremental route's guides added, so that the
+# detailed router can take its old way and reach the moved pins: in r19's
+# second repair, which gave such nets the incremental route's guides
+# alone, 659 of 1,904 rerouted nets did so, and the read-data net of the
+# fabric port (net7337, 46 pins) went from 2,504 um of guides to 5,616 um
+# and from 0.314 pF to 0.655 pF, and setup at ss in func was -0.983 ns.
+# New nets take the incremental route's guides.
+set old_guides [guide_snapshot [dict values $touched]]
 global_route -end_incremental -allow_congestion
-
-set grid [gcell_grid]
-set kept 0
-set kept_old_length 0
-set kept_new_length 0
-dict for {name records} $old_guides {
-  set net [dict get $touched $name]
-  set cells [dict create]
-  foreach record $records {
-    lassign $record layer via x0 y0 x1 y1
-    lassign [gcell_of $grid $x0 $y0] column0 row0
-    lassign [gcell_of $grid [expr {$x1 - 1}] [expr {$y1 - 1}]] column1 row1
-    for {set column $column0} {$column <= $column1} {incr column} {
-      for {set row $row0} {$row <= $row1} {incr row} {
-        dict set cells [list $column $row] 1
-      }
-    }
-  }
-  set inside 1
-  foreach cell [dict keys [pin_cells $grid $net]] {
-    if {![dict exists $cells $cell]} {
-      set inside 0
-      break
-    }
-  }
-  if {!$inside} {
-    continue
-  }
-  incr kept_new_length [guide_length [guide_records $net]]
-  incr kept_old_length [guide_length $records]
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach record $records {
-    lassign $record layer via x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via [odb::Rect -args $x0 $y0 $x1 $y1] $congested
-  }
-  incr kept
-}
-puts [format "%d of %d rerouted nets keep their guides from the routing stage (%.0f um, against %.0f um from the incremental route), %d take the incremental route's" \
-  $kept [dict size $touched] [to_um $kept_old_length] [to_um $kept_new_length] [expr {[dict size $touched] - $kept}]]
+keep_guides $old_guides
 guide_detours
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect

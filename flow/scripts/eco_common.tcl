@@ -64,7 +64,8 @@ proc report_state {title} {
 # route deletes the previous one's marker reports (the prefix names the
 # stage), writes one every fourth iteration, and prints its time and the
 # markers left. A route whose wires a later route of the ECO goes on from
-# stops after capped_iterations (capped 1); see the antenna stage.
+# (capped 1) stops after iteration capped_iterations (the router counts
+# from 0); see the antenna stage.
 set capped_iterations 6
 proc route_changes {trunk_rule reports prefix {capped 0}} {
   global signal_layers capped_iterations
@@ -93,7 +94,100 @@ proc route_changes {trunk_rule reports prefix {capped 0}} {
     }
     close $channel
   }
-  set kind [expr {$capped ? "capped at $capped_iterations iterations" : "to its end"}]
+  set kind [expr {$capped ? "stopped after iteration $capped_iterations" : "to its end"}]
   puts "$prefix detailed route ($kind) took [expr {[clock seconds] - $route_start}] s and left $markers markers"
   return $markers
+}
+
+# Guides of rerouted nets
+# A global route after a change draws each net it reroutes again on a map
+# that the routed nets already fill, and sends many on long detours (eco.tcl
+# gives the figures). guide_snapshot records the nets' guides before that
+# route, by net name; keep_guides then gives each net back its recorded
+# guides: alone where its pins all lie in gcells that they cover, and with
+# the new route's guides added where a pin has moved out of them. Nets with
+# no recorded guides keep the new route's.
+proc guide_records {net} {
+  set records {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend records [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  return $records
+}
+
+proc guide_length {records} {
+  set length 0
+  foreach record $records {
+    lassign $record layer via x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
+
+proc guide_snapshot {nets} {
+  set snapshot [dict create]
+  foreach net $nets {
+    set records [guide_records $net]
+    if {[llength $records]} {
+      dict set snapshot [$net getName] $records
+    }
+  }
+  return $snapshot
+}
+
+proc keep_guides {snapshot} {
+  set block [ord::get_db_block]
+  set grid [gcell_grid]
+  set kept 0
+  set joined 0
+  set unchanged 0
+  set old_length 0
+  set new_length 0
+  dict for {name records} $snapshot {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set now [guide_records $net]
+    if {$now eq $records} {
+      incr unchanged
+      continue
+    }
+    set cells [dict create]
+    foreach record $records {
+      lassign $record layer via x0 y0 x1 y1
+      lassign [gcell_of $grid $x0 $y0] column0 row0
+      lassign [gcell_of $grid [expr {$x1 - 1}] [expr {$y1 - 1}]] column1 row1
+      for {set column $column0} {$column <= $column1} {incr column} {
+        for {set row $row0} {$row <= $row1} {incr row} {
+          dict set cells [list $column $row] 1
+        }
+      }
+    }
+    set inside 1
+    foreach cell [dict keys [pin_cells $grid $net]] {
+      if {![dict exists $cells $cell]} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      incr new_length [guide_length $now]
+      incr old_length [guide_length $records]
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      incr kept
+    } else {
+      incr joined
+    }
+    foreach record $records {
+      lassign $record layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::Rect -args $x0 $y0 $x1 $y1] $congested
+    }
+  }
+  puts [format "guides: %d nets keep their earlier guides (%.0f um, against %.0f um from the new route), %d keep them with the new route's added, %d have the same guides as before" \
+    $kept [to_um $old_length] [to_um $new_length] $joined $unchanged]
 }
