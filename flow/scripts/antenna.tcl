@@ -28,6 +28,28 @@ proc unroute_trunk {rule} {
   puts "$count trunk nets unrouted, to be routed again from their guides"
 }
 
+# Nets that the antenna check's report names; a name that the database
+# does not hold stops the stage
+proc antenna_nets_of {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: (.*)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the antenna report names $name, which is not a net of the block"
+      }
+      lappend nets $net
+    }
+  }
+  close $channel
+  return $nets
+}
+
 # Antennas
 # New and rerouted long nets can break the antenna rule again, so repair and
 # routing repeat until the check is clean, at most three times. The repair
@@ -61,8 +83,13 @@ for {set round 0} {$round < 3} {incr round} {
     # 30,624 markers after its first iteration. The rounds of this loop,
     # each with a detailed route, take the place of the repair's own
     # iterations.
+    # The nets that gain diodes are routed again globally, so they keep
+    # their earlier guides as the repair stage's rerouted nets do
+    # (keep_guides in eco_common.tcl)
+    set old_guides [guide_snapshot [antenna_nets_of [file join $reports eco_antenna.rpt]]]
     set trunk_nets [trunk_rule_off $trunk_rule]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    keep_guides $old_guides
     guide_detours
     trunk_rule_on $trunk_rule $trunk_nets
     check_placement
