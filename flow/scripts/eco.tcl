@@ -216,6 +216,36 @@ puts "$changed_cells cells new, resized or moved, $reconnected more nets with pi
 # and from 0.314 pF to 0.655 pF, and setup at ss in func was -0.983 ns.
 # New nets take the incremental route's guides.
 set old_guides [guide_snapshot [dict values $touched]]
+# A new net, which a buffer split off an old one, takes the old net's
+# guides with the incremental route's: r19's third repair left 64 new nets,
+# 25 of them over 0.2 pF, and the worst slews after its route were on two
+# of them, behind long-wire buffers that repair_design had inserted
+# (u_delay_line/u_sram_x0/wire13279, a buf_12 driving 0.551 pF to an SRAM
+# address pin about 620 um away, 3.79 ns; wire13309, 0.545 pF, 3.21 ns).
+# keep_guides counts these nets with the ones that kept their guides
+# beside the new route's, or alone where the new net's pins all lie in the
+# old net's gcells.
+set pin_nets [dict create]
+dict for {name pins} $pins_before {
+  foreach pin $pins {
+    dict set pin_nets $pin $name
+  }
+}
+set inherited 0
+dict for {name net} $touched {
+  if {[dict exists $old_guides $name]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $pin_nets $pin] && [dict exists $old_guides [dict get $pin_nets $pin]]} {
+      dict set old_guides $name [dict get $old_guides [dict get $pin_nets $pin]]
+      incr inherited
+      break
+    }
+  }
+}
+puts "$inherited new nets take the guides of the net that they were split from"
 global_route -end_incremental -allow_congestion
 keep_guides $old_guides
 guide_detours
