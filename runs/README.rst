@@ -197,3 +197,12 @@ their figures with it.
      - as r16
      - the first repair's route 0 markers after 17 iterations (as r17's); the antenna round 10,552, 2,207, 1,762 and 793 markers, then DRT-0206 on ten trunk nets and the fabric clock's port-buffer net; the second repair's route 199 markers after twelve iterations, not ended; the changed antenna stage, route capped at six iterations, 534 markers and no DRT-0206, then 36 antenna nets
      - as r16
+   * - r19 routed ECO, capped routes and kept guides
+     - 5928e00, e5c2ed7, 015fe2a (repairs), 91aa364 (antenna stage); r17's route, 818909b RTL
+     - three repairs with capped routes; the antenna stage, its last route stopped after iteration 6 by the router's kept setting; no sign-off run (``r19_eco.rst``)
+     - -0.433 before the ECO; after the repairs' routes -1.501, -0.983 and +0.032; +0.053 after the antenna stage (OpenROAD's extraction, 1,558 markers left)
+     - -1.454 before; -42.668, -1.608 and 0 after the repairs; 0 after the antenna stage
+     - +0.062 before; +0.062 after the third repair; +0.094 after the antenna stage
+     - as r16
+     - repairs' routes 406, 367 and 168 markers after iteration 6; antenna rounds 160, 46 and 31 nets (1,022, 516 and 332 diodes), 24 left; their routes 486, 1,042 and 1,558 markers
+     - as r16

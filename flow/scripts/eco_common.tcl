@@ -74,10 +74,11 @@ proc route_changes {trunk_rule reports prefix {capped 0}} {
   set report [file join $reports ${prefix}_drc.rpt]
   file delete -force {*}[glob -nocomplain [file join $reports ${prefix}_drc*]]
   set route_start [clock seconds]
-  set cap {}
-  if {$capped} {
-    set cap [list -droute_end_iter $capped_iterations]
-  }
+  # The router keeps the last end iteration that it was given, so an
+  # uncapped route names the default (64) again: in r19 the antenna
+  # stage's third route, after two capped ones, stopped after iteration 6
+  # with 1,558 markers though called without the flag.
+  set cap [list -droute_end_iter [expr {$capped ? $capped_iterations : 64}]]
   detailed_route -output_drc $report -drc_report_iter_step 4 -verbose 1 {*}$cap
   foreach obstruction $keep_outs {
     odb::dbObstruction_destroy $obstruction

@@ -100,21 +100,24 @@ repair left setup at ss at -1.711 ns on the extraction after its route
 estimated every net that it changed by wire load models. The repair now
 estimates the changed nets from placement and keeps the extracted
 parasitics on the others; on its own estimate it then leaves setup at
-+0.110 ns. That second repair's detailed route had not ended when this
-was written (199 markers after twelve iterations, slower than the first
-run's). The antenna round on the first repaired
-route (167 nets, 1,114 diodes) stopped with DRT-0206 after four
-iterations, ten trunk nets and the fabric clock's port-buffer net having
-lost the connection to some of their pins. A detailed route on the
-repaired database with no change at all stops the same way: the trunk
-wires that the repair's route wrote do not read back as that route left
-them. With the trunk nets' wires removed first, so that the router draws
-them again from their guides, the same route ran without the error, and
-the antenna stage now does that before each round's route. A run of the
-changed stage on the first repaired route, its route capped at six
-iterations, ended that route without the error (534 markers left), and
-the check then found 36 nets over the ratio, against 167; the whole
-stage has not been run since. Of the project's own
++0.110 ns. r19 (`runs/r19_eco.rst`) caps the repair's route and the first two antenna
+rounds' routes at seven iterations, since each later route goes on from
+their wires, and found why the repaired routes lost timing: the
+incremental global route sent rerouted nets on long detours over met1
+and met2 (one net from 0.323 to 0.696 pF). Rerouted nets now keep their
+guides from the routing stage, with the new route's added where a pin
+moved out of them. With that, the repair's route left setup at ss in func
+at +0.032 ns on OpenROAD's extraction, and the whole ECO, run for the
+first time, +0.053 ns, with hold at +0.094 ns and antenna nets down from
+160 to 24 over its three rounds; no round stopped with DRT-0206, since the
+trunk nets are drawn again before each round's route. Its last route,
+meant to run to its end, stopped after iteration 6 with 1,558 markers,
+because the detailed router keeps the end iteration of the call before;
+the route now names it each time, and the ECO stays off until a run ends
+clean. Slew stays a miss (1,655 pins on that extraction), the worst
+behind long-wire buffers that the repair inserted on new nets, which now
+take the guides of the net they were split from (not yet run). No
+sign-off run was made on an ECO result. Of the project's own
 checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
 (88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
 along the die's west edge, where the western nodes' met4 legs meet the
@@ -141,19 +144,18 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants`,
-synthesis, floorplan, power grid and global placement with the project's
-floorplan check, the four-state reset check on the synthesized netlist
-(each check also on a deliberately broken copy, which must fail), and
-`signoff run signoff/pset.toml --early` on the placed database. On 4
-threads it took 21 minutes for commit 344f475, 22 to 25 minutes for
-commits bddb631, 95986ed, f17507a and a3097fe while other runs shared the
-machine, 19, 18.5 and 20.4 minutes for commits 45da365, 45efe67 and
-9c46c47 while a routing run shared the machine, and 40 minutes for commit
-a0ac341 while a detailed route on 14 threads shared it, and 45 minutes for commit
-841b281 while one-iteration detailed routes on 8 threads shared it, against a goal of
-about 20 (CI's own run of 640749f took 14 minutes). The bench, coverage and mutant runs, which run in parallel, take
-most of it.
+It runs `signoff run signoff/pset.toml --only lock,design,bench,coverage,mutants`
+and, beside it, synthesis, floorplan, power grid and global placement with
+the project's floorplan check, the four-state reset check on the
+synthesized netlist (each check also on a deliberately broken copy, which
+must fail), and `signoff run signoff/pset.toml --early` on the placed
+database; each sign-off run writes to a folder of its own under
+`build/signoff/`. Run one after the other, the two parts took 24 and 18
+minutes on 4 threads (42 minutes for commit d7eb8f1, with a repair run on
+10 threads sharing the machine), and CI's own run of d7eb8f1 took 32
+minutes. Side by side they took 22 minutes on 3 threads for commit
+77c6b55 with the same repair run beside them, against a goal of about 20.
+Most of the function part is sign-off's Verilator build of the bench.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair), `make eco` (its antenna rounds and fill), `make gds`,
 `make handoff`, `make port-report`, `make signoff` (every stage, the hand-off views, the whole
