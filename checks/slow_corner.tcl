@@ -53,9 +53,15 @@ proc load_slow_corner {item db_file sdc_file spef_file extracted_spef} {
     read_spef $spef_file
     return "SPEF $spef_file"
   }
+  # The slow corner is ss with maximum RC, as sign-off reads it, so a routed
+  # database is extracted with the kit's maximum rules.
   if {$routed} {
+    set rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]
+    if {![file exists $rules]} {
+      fail $item "$rules does not exist"
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
+    extract_parasitics -ext_model_file $rules
     write_spef $extracted_spef
     read_spef $extracted_spef
     return "extracted from the routing"

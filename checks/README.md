@@ -32,7 +32,7 @@ Both resets are held low for eight `clk_fabric` cycles with both clocks running 
 
 ## Clock tree
 
-The database is timed at the slow corner alone (`ss_100C_1v60` and the SRAMs' typical views), with `pset_func.sdc`, its OCV and aging derates, `clock_tree_built` set and propagated clocks. A routed database is extracted with the platform's RCX rules, and an unrouted one is estimated from placement, unless `PSET_SPEF` names a SPEF file to read. The sinks are the clock pins of every register and SRAM on `clk_core`, behind clock gates or not. The gates themselves are not counted, and the check fails if any connected SRAM clock pin is missing from the sinks. The report gives the late arrival at the earliest, latest and mean sink, their spread, and OpenSTA's clock skew between launch and capture.
+The database is timed at the slow corner alone (`ss_100C_1v60` and the SRAMs' typical views), with `pset_func.sdc`, its OCV and aging derates, `clock_tree_built` set and propagated clocks. A routed database is extracted with the kit's maximum-RC rules (`rules.openrcx.sky130A.max.calibre`), as sign-off's slow corner is, and an unrouted one is estimated from placement, unless `PSET_SPEF` names a SPEF file to read. The sinks are the clock pins of every register and SRAM on `clk_core`, behind clock gates or not. The gates themselves are not counted, and the check fails if any connected SRAM clock pin is missing from the sinks. The report gives the late arrival at the earliest, latest and mean sink, their spread, and OpenSTA's clock skew between launch and capture.
 
 The trunk is every `clk_core` net that drives clock buffers or inverters and nothing else. A net that drives registers, SRAMs or clock gates is a leaf, even when it also drives a buffer (such as the tree builder's balancing loads), because the global router gives it the signal layers. The report counts such nets. Wire length is summed per layer from the routed wires, and a length counts as drawn under the rule when its path carries the net's non-default rule.
 
