@@ -97,9 +97,12 @@ module pset_cdc_handshake (
   // The flag is set with the core reset and cleared only after the pending
   // access has ended and the acknowledge is low. While the core is still in
   // reset the asynchronous set holds it. The fabric reset clears it as data,
-  // which gives it a value at power-up without a core reset. That reset
-  // asserts asynchronously, but it is held for two edges and the flag's
-  // synchronizer is in reset meanwhile, so a metastable sample goes nowhere.
+  // which gives it a value at power-up without a core reset. That reset can
+  // assert at any time and last less than a cycle, so the flag can sample it
+  // metastable. The flag's fabric synchronizer is in reset from the same
+  // assertion and samples the flag one edge later at the soonest, which
+  // leaves it a whole cycle to settle. A pulse that spans no clk_fabric edge
+  // leaves the flag as it was.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk_fabric or negedge rst_core_n) begin
     if (!rst_core_n)

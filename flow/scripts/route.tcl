@@ -34,7 +34,7 @@ write_db [file join [file dirname $::env(PSET_OUT)] 5_1_grt.odb]
 
 # Detailed routing starts only from a global route whose overflow, summed
 # over the congestion report that the router leaves when some remains, is
-# within PSET_ROUTE_OVERFLOW tracks (0 by default, "allow" for any). The
+# within PSET_ROUTE_OVERFLOW tracks ("allow" for any). The
 # detailed router then runs to its end and the antennas are repaired. The
 # report counts an overflowing gcell once per direction: r11's full pass
 # left 202 tracks by that count (2,375 in the router's total over all
