@@ -347,8 +347,11 @@ puts "[llength $leaf_drivers] leaf drivers, $gate_copies of them clock gate copi
 
 # Regions
 # The core is halved across its longer side until no region is wider than
-# 300 um, an even number of times, since every halving puts an inverter on
-# the way to the taps.
+# 560 um, an even number of times, since every halving puts an inverter on
+# the way to the taps. With 300 um there were six inverters, and the latest
+# sink came 3.529 ns after the clock at the slow corner on placement
+# parasitics (r20's placement; r16 gave 3.554 ns on its routed max-RC
+# parasitics). The 4 x 4 regions of 540 x 471 um leave four.
 set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
@@ -357,7 +360,7 @@ set core_height [expr {[$core yMax] - $core_y}]
 set columns 1
 set rows 1
 set splits 0
-while {$splits % 2 || [to_um [expr {max($core_width / $columns, $core_height / $rows)}]] > 300} {
+while {$splits % 2 || [to_um [expr {max($core_width / $columns, $core_height / $rows)}]] > 560} {
   if {$core_width / $columns >= $core_height / $rows} {
     set columns [expr {2 * $columns}]
   } else {
@@ -394,7 +397,7 @@ puts "$tap_count taps in [dict size $taps] regions"
 # and the last nodes drive the taps. Every tap sits behind the same number
 # of inverters, one for each halving.
 set trunk_master sky130_fd_sc_hd__clkinv_16
-set trunk_fanout 10
+set trunk_fanout 4
 set trunk_count 0
 
 # met5 straps
@@ -542,7 +545,11 @@ proc build_trunk {i0 j0 i1 j1} {
   # inverter at its own centre, driven by the node's parent in parallel. The
   # last node over the lane-0 selection logic drove 20 taps (0.42 pF): its
   # 0.41 ns slew made it and its taps the slowest stage of the tree, and
-  # set the latest sink at 3.614 ns at the slow corner (r12's trees).
+  # set the latest sink at 3.614 ns at the slow corner (r12's trees). With
+  # the larger regions, ten loads a node left 0.44 ns of slew on nodes with
+  # five legs of 300 to 500 um and the latest sink at 3.343 ns; with four,
+  # no trunk node is above 0.36 ns and the latest sink comes at 3.180 ns
+  # (placement parasitics, r20's placement).
   set inputs [list [$node findITerm A]]
   if {[llength $node_pins] <= $trunk_fanout} {
     foreach pin $node_pins {

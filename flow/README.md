@@ -65,8 +65,8 @@ The scan_enable net gets its own buffer tree, since `repair_design` made no prog
 `cts.tcl` builds the `clk_core` tree by hand, in three layers, and `clk_fabric`'s as one level of leaf buffers.
 
 - Leaf clusters. The registers behind each clock gate are split into clusters of at most 8 within 100 um, and each cluster gets its own copy of the gate (`sdlclkp_4`) beside it, with the gate's enable and the test enable of its own branch of the scan-enable tree. The original gates keep their first cluster, and no gate is removed or bypassed. Free registers get a `clkbuf_8` per cluster of at most 12, and each SRAM clock pin a `clkbuf_4` of its own, so that every sink sits one cell below a tap.
-- Regions and taps. The core's bounding box is halved across its longer side, an even number of times, until no region is wider than 300 um, and a `clkbuf_16` tap drives up to 12 leaf drivers of its region.
-- Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. A node whose centre falls in the notch goes to the nearest point of its own region in the core, each node's y goes to the middle of a met5 strap gap where rows allow, and the legs' inverters sit beside their node. A node drives at most ten loads: over that, its loads are bisected by place and each further part gets a copy of the node's inverter at its own centre, driven in parallel by the parent. The last node over lane 0's selection logic drove 17 taps at build (20 after the slew splits, 0.42 pF), and its 0.41 ns slew made it and its taps the slowest stage; with the copies the latest sink fell from 3.614 to 3.511 ns at the slow corner on placement parasitics. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
+- Regions and taps. The core's bounding box is halved across its longer side, an even number of times, until no region is wider than 560 um (4 x 4 regions of 540 x 471 um), and a `clkbuf_16` tap drives up to 12 leaf drivers of its region.
+- Trunk. A binary H-tree of `clkinv_16` runs from the core's centre to the taps, with the same number of inverters on every path. A node whose centre falls in the notch goes to the nearest point of its own region in the core, each node's y goes to the middle of a met5 strap gap where rows allow, and the legs' inverters sit beside their node. A node drives at most four loads: over that, its loads are bisected by place and each further part gets a copy of the node's inverter at its own centre, driven in parallel by the parent. The last node over lane 0's selection logic drove 17 taps at build (20 after the slew splits, 0.42 pF), and its 0.41 ns slew made it and its taps the slowest stage; with copies for more than ten loads the latest sink fell from 3.614 to 3.511 ns at the slow corner on placement parasitics. The `clk_core` port buffer drives the stem from the south edge to the top node. The trunk nets get the `clock_trunk` rule of double width and spacing on met4 and met5 at routing.
 - Port registers. Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival at all the clock's registers, at each corner. A free register's `clkbuf_8` leaf is about 0.15 ns faster at the slow corner than a gate copy, so free registers come earliest: at r13's sign-off the earliest, 0.578 ns before the mean, was a delay-line register that captures an SRAM's read data. The stage finds the registers on paths from or to the data ports and the SRAMs' pins (`find_timing_paths`), compares late arrivals at the slow corner with the mean over all `clk_core` registers, and puts a `clkbuf_4` ahead of each free leaf driver of `clk_core` that has one more than 0.25 ns before the mean (`clk_core_delay_N`), if its latest sink stays within 3.4 ns. On the 30% outline with the mouth blockage it delayed 48 drivers, and the largest distance from the mean (middle of early and late at the slow corner, placement parasitics) fell from 0.481 to 0.274 ns, at the first stage of the strip finder, whose words go to the delay SRAMs. That version (after 9a293bd) has not been through routing yet; 9a293bd's version took the port registers alone, against their own mean.
 
 New cells go only to bins with free sites, and are locked there while the logic is legalized around them. Leaf drivers and taps whose loads see more than 0.20 ns of slew at the slow corner are split in two, and registers that legalization moved over 100 um from their driver are hung on the nearest driver of the same clock with room. The SDC is then read again with `::clock_tree_built` set, so that port budgets follow the tree, and setup and hold are repaired (hold at both corners with a margin of 0.12 ns). Legalization after repair locks the cells that were already placed, so that only new and resized ones move.
@@ -83,7 +83,16 @@ On r06's placement the stage gave these figures against the earlier stage (place
 | setup WNS after the stage | -1.793 ns | -0.156 ns |
 | clock gates | 47 | 1,006 |
 
-The insertion limit of 3.5 ns is still missed from the south-edge root: the stem of about 1 mm costs 0.55 ns, and six inverters, the tap and the leaf driver take 0.3 to 0.5 ns each. With the pin at the notch's inner corner the same stage gave 3.347 ns.
+With regions of at most 300 um the trunk had six inverters. The stem of about 1 mm costs 0.52 ns, and each inverter, the tap and the leaf driver took 0.3 to 0.5 ns, so the latest sink came at 3.529 ns at the slow corner on r20's placement (placement parasitics), and r16's routed tree gave 3.554 ns on max-RC parasitics against the 3.5 ns limit. The stage was tried on r20's placement in four forms, each judged by the latest sink and the worst trunk slew at the slow corner on placement parasitics:
+
+| regions | node fanout | trunk inverters to a tap | latest sink | worst trunk node slew |
+|---|---|---|---|---|
+| 8 x 8, at most 300 um | 10 | 6 | 3.529 ns | 0.33 ns |
+| 4 x 4, at most 560 um | 10 | 4 | 3.439 ns | 0.42 ns |
+| 4 x 4 | 6 | 4 | 3.343 ns | 0.44 ns |
+| 4 x 4 | 4 | 4 | 3.180 ns | 0.36 ns |
+
+The last is the stage's form. With ten or six loads a node, the nodes that drove five legs of 300 to 500 um came near the SDC's 0.45 ns cap on clock slew. Placing each node at the centre of its children instead of its rectangle's put the western nodes on the die's edge beside the tables and made the latest sink later (3.677 ns), so the nodes stay at their rectangles' centres.
 
 On the floorplan of f8cca89 (38%, placement of a scratch run with 7 threads) the stage reads 3.528 ns at the latest sink at the slow corner against 3.5 ns (`checks/clock_tree.tcl` on placement parasitics), 0.76 ns from the earliest to the latest sink, 412 hold buffers (1,502 with the earlier stage in r08), and setup and hold slack of +0.545 and +0.114 ns after its repair. It has not yet been through routing or sign-off. `scripts/clock_report.tcl` reports clock-pin slew and arrivals at one corner a session (`PSET_CORNER=typical` or `slow`).
 
