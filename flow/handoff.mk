@@ -107,15 +107,18 @@ handoff-check: $(HANDOFF_FILES)
 	exit $$status
 
 # Each check on a copy that is wrong on purpose: a LEF with a pin missing,
-# met3 open over the notch and VDD on met3, a model without one input's arcs
-# and without clk_core's late insertion delay, a GDS whose 2 kB SRAM cell is
-# empty, and a functional SDC with another strip budget.
+# VDD on met3, met3 closed over the notch and the strip pins on its west edge,
+# a hole in the met1 obstruction and the bounding box for its outline, a model
+# without one input's arcs and without clk_core's late insertion delay, a GDS
+# whose 2 kB SRAM cell is empty, and a functional SDC with another strip
+# budget.
 BROKEN := $(HANDOFF)/broken
 
 handoff-check-broken: $(HANDOFF_FILES)
 	@mkdir -p $(BROKEN)
 	$(PYTHON_EXE) flow/scripts/handoff_break.py lef $(HANDOFF)/pset.lef $(BROKEN)/pset.lef
-	$(call expect_failure,$(call lef_check,$(BROKEN)/pset.lef),$(BROKEN)/lef.log,lef/pins lef/notch/met3 lef/supply)
+	$(call expect_failure,$(call lef_check,$(BROKEN)/pset.lef),$(BROKEN)/lef.log,\
+		lef/pins lef/supply lef/notch/met3 lef/strip lef/access lef/cover/met1 lef/outline)
 	$(PYTHON_EXE) flow/scripts/handoff_break.py lib $(HANDOFF)/$(MODEL) $(BROKEN)/$(MODEL)
 	$(call expect_failure,$(call lib_check,$(BROKEN)/$(MODEL)),$(BROKEN)/lib.log,lib/arcs lib/insertion/clk_core)
 	$(PYTHON_EXE) flow/scripts/handoff_break.py gds $(HANDOFF)/pset.gds $(BROKEN)/pset.gds

@@ -11,14 +11,33 @@ def break_lef(source, target):
         text = lef.read()
     head, obs = text.split("\n  OBS", 1)
     head, dropped = re.subn(r"\n  PIN cand0_valid\n.*?\n  END cand0_valid", "", head, flags=re.S)
-    obs, opened = re.subn(r"\n    LAYER met3 ;(\n\s+RECT [^\n]*)+", "", obs)
     head, moved = re.subn(r"\n  PIN VDD\n.*?\n  END VDD",
                           lambda pin: pin.group(0).replace("LAYER met5", "LAYER met3"), head, flags=re.S)
-    if not (dropped and opened and moved):
-        sys.exit(f"handoff_break: {source} lacks the pin, obstruction or supply pin to break")
+    size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", head)
+    outline = re.search(r"POLYGON ([^;]*);", obs)
+    if not (dropped and moved and size and outline):
+        sys.exit(f"handoff_break: {source} lacks the pin, supply pin, size or outline to break")
+
+    # Notch from the outline's inner corner to the north-east corner
+    width, height = float(size.group(1)), float(size.group(2))
+    values = [float(value) for value in outline.group(1).split()]
+    inner = [(x, y) for x, y in zip(values[0::2], values[1::2]) if 0 < x < width and 0 < y < height]
+    if len(inner) != 1 or any(x == width and y == height for x, y in zip(values[0::2], values[1::2])):
+        sys.exit(f"handoff_break: the outline in {source} has no north-east notch")
+    notch_x, notch_y = inner[0]
+
+    # met3 closed over the notch and the strip pins on its west edge, a hole in
+    # met1, and the bounding box for the outline
+    cover = f"      RECT {notch_x - 2:g} {notch_y:g} {width:g} {height:g} ;\n"
+    obs, closed = re.subn(r"\n    LAYER met3 ;\n", lambda layer: layer.group(0) + cover, obs)
+    obs, holed = re.subn(r"(\n    LAYER met1 ;)\n\s+RECT [^\n]*", r"\1", obs, count=1)
+    obs, boxed = re.subn(r"POLYGON [^;]*;", f"RECT 0 0 {width:g} {height:g} ;", obs)
+    if not (closed and holed and boxed):
+        sys.exit(f"handoff_break: {source} lacks the met3 or met1 obstructions to break")
     with open(target, "w") as out:
         out.write(head + "\n  OBS" + obs)
-    print(f"{target}: cand0_valid dropped, met3 left open over the block, VDD moved to met3")
+    print(f"{target}: cand0_valid dropped, VDD moved to met3, met3 closed over the notch and its west edge's pins, "
+          "a met1 rectangle removed, the outline turned into the bounding box")
 
 
 def break_liberty(source, target):

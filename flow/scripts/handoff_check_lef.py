@@ -5,9 +5,16 @@ import argparse
 import re
 import sys
 
-NOTCH_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
+ROUTING_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
 SUPPLY_LAYERS = ("met4", "met5")
+OVERLAP_LAYER = "OVERLAP"
+STRIP_PORTS = r"strip_hits\[\d+\]|strip_valid|strip_plane|bx_start"
 TOLERANCE = 0.0005
+
+# Spacing to wide metal in the sky130hd tech LEF. A pin's cut-out in the
+# obstruction must be at least this wide, so that the top's wire on the pin
+# keeps its spacing, and at most this wide, so that no other wire fits in.
+SPACING = {"li1": 0.17, "met1": 0.28, "met2": 0.28, "met3": 0.4, "met4": 0.4, "met5": 1.6}
 
 
 class Report:
@@ -23,7 +30,7 @@ class Report:
 def read_lef(path):
     with open(path) as lef:
         tokens = re.sub(r"#[^\n]*", "", lef.read()).replace(";", " ; ").split()
-    macro = {"name": None, "class": None, "size": None, "pins": {}, "obs": []}
+    macro = {"name": None, "class": None, "size": None, "pins": {}, "obs": [], "polygons": [], "obs_layers": []}
     index = 0
     pin = None
     layer = None
@@ -48,6 +55,12 @@ def read_lef(path):
             pin = None
         elif token == "LAYER":
             layer = tokens[index + 1]
+            if in_obs:
+                macro["obs_layers"].append(layer)
+        elif token == "POLYGON" and in_obs:
+            end = tokens.index(";", index)
+            values = [float(value) for value in tokens[index + 1:end]]
+            macro["polygons"].append((layer, list(zip(values[0::2], values[1::2]))))
         elif token == "RECT":
             box = tuple(float(value) for value in tokens[index + 1:index + 5])
             box = (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))
@@ -139,8 +152,64 @@ def subtract(box, cut):
     return [part for part in parts if part[2] - part[0] > TOLERANCE and part[3] - part[1] > TOLERANCE]
 
 
+def remove(boxes, cuts):
+    for cut in cuts:
+        boxes = [part for box in boxes for part in subtract(box, cut)]
+    return boxes
+
+
+def area(boxes):
+    return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > TOLERANCE and min(a[3], b[3]) - max(a[1], b[1]) > TOLERANCE
+
+
+def distance(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def close(a, b):
     return abs(a - b) <= TOLERANCE
+
+
+def ring(points):
+    """Polygon vertices without a repeated closing point."""
+    if len(points) > 1 and close(points[0][0], points[-1][0]) and close(points[0][1], points[-1][1]):
+        points = points[:-1]
+    return points
+
+
+def same_polygon(a, b):
+    a, b = ring(a), ring(b)
+    if len(a) != len(b):
+        return False
+    for order in (b, b[::-1]):
+        for start in range(len(order)):
+            turned = order[start:] + order[:start]
+            if all(close(p[0], q[0]) and close(p[1], q[1]) for p, q in zip(a, turned)):
+                return True
+    return False
+
+
+def polygon_boxes(points):
+    """Rectilinear polygon as boxes, one per horizontal slab and span."""
+    points = ring(points)
+    edges = [(x0, min(y0, y1), max(y0, y1)) for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1])
+             if close(x0, x1) and not close(y0, y1)]
+    ys = sorted({y for _, y in points})
+    boxes = []
+    for low, high in zip(ys, ys[1:]):
+        xs = sorted(x for x, bottom, top in edges if bottom <= low + TOLERANCE and top >= high - TOLERANCE)
+        boxes += [(left, low, right, high) for left, right in zip(xs[0::2], xs[1::2])]
+    return boxes
 
 
 def main():
@@ -151,6 +220,8 @@ def main():
     parser.add_argument("--top", default="pset")
     parser.add_argument("--horizontal-layer", default="met2", help="pin layer on the outline's horizontal edges")
     parser.add_argument("--vertical-layer", default="met3", help="pin layer on its vertical edges")
+    parser.add_argument("--overlap-layer", default=OVERLAP_LAYER, help="layer of the outline polygon")
+    parser.add_argument("--notch-ports", default=STRIP_PORTS, help="ports that enter on the notch's edges")
     args = parser.parse_args()
 
     report = Report()
@@ -172,24 +243,107 @@ def main():
     report.result(close(size[0], die[2] - die[0]) and close(size[1], die[3] - die[1]), "lef/size",
                   f"SIZE {size[0]} BY {size[1]}, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
 
+    # Outline polygon
+    # It must be the last item of OBS, since a reader that lacks the overlap
+    # layer drops whatever follows it.
+    outlines = [points for layer, points in macro["polygons"] if layer == args.overlap_layer]
+    overlap_rects = [box for layer, box in macro["obs"] if layer == args.overlap_layer]
+    last = macro["obs_layers"][-1] if macro["obs_layers"] else None
+    report.result(len(outlines) == 1 and not overlap_rects and same_polygon(outlines[0], polygon)
+                  and last == args.overlap_layer, "lef/outline",
+                  f"{len(outlines)} polygons and {len(overlap_rects)} rectangles on {args.overlap_layer} "
+                  f"(last OBS layer {last}), DIEAREA " + " ".join(f"({x:g}, {y:g})" for x, y in ring(polygon)))
+
+    # Obstructions by layer, polygons as boxes
+    obstructions = {}
+    for layer, box in macro["obs"]:
+        obstructions.setdefault(layer, []).append(box)
+    for layer, points in macro["polygons"]:
+        obstructions.setdefault(layer, []).extend(polygon_boxes(points))
+    pin_shapes = {}
+    for name, pin in macro["pins"].items():
+        for layer, box in pin["shapes"]:
+            pin_shapes.setdefault(layer, []).append((name, box))
+
     # Notch: the corner of the bounding box that the polygon leaves out
     corners = [(die[0], die[1]), (die[0], die[3]), (die[2], die[1]), (die[2], die[3])]
     missing = [corner for corner in corners if not any(close(corner[0], x) and close(corner[1], y) for x, y in polygon)]
     inner = [(x, y) for x, y in polygon if die[0] < x < die[2] and die[1] < y < die[3]]
+    notch = None
     if len(missing) != 1 or len(inner) != 1:
         report.result(False, "lef/notch", f"the die is not an L with one notch: {polygon}")
     else:
         notch = (min(missing[0][0], inner[0][0]), min(missing[0][1], inner[0][1]),
                  max(missing[0][0], inner[0][0]), max(missing[0][1], inner[0][1]))
-        for layer in NOTCH_LAYERS:
-            left = [notch]
-            for obs_layer, box in macro["obs"]:
-                if obs_layer == layer:
-                    left = [part for piece in left for part in subtract(piece, box)]
-            open_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in left)
-            report.result(not left, f"lef/notch/{layer}",
+        for layer in sorted(set(ROUTING_LAYERS) | set(obstructions)):
+            closed = [box for box in obstructions.get(layer, []) if overlap(box, notch)]
+            inside = area([(max(box[0], notch[0]), max(box[1], notch[1]), min(box[2], notch[2]), min(box[3], notch[3]))
+                           for box in closed])
+            report.result(not closed, f"lef/notch/{layer}",
                           f"notch ({notch[0]:.2f}, {notch[1]:.2f}) to ({notch[2]:.2f}, {notch[3]:.2f}) "
-                          + ("obstructed" if not left else f"open over {open_area:.1f} um2"))
+                          + ("open" if not closed else f"obstructed over {inside:.1f} um2"))
+
+    # L covered on every layer apart from the pins' cut-outs
+    shape = polygon_boxes(polygon)
+    for layer in sorted((set(ROUTING_LAYERS) | set(obstructions)) - {args.overlap_layer}):
+        boxes = sorted(obstructions.get(layer, []), key=lambda box: -area([box]))
+        left = remove(shape, boxes)
+        cut_outs = [grow(box, SPACING.get(layer, 0.0)) for _, box in pin_shapes.get(layer, [])]
+        left = remove(left, cut_outs)
+        if left:
+            first = min(left, key=lambda box: (box[1], box[0]))
+            message = f"open over {area(left):.3f} um2 inside the L, first at ({first[0]:.2f}, {first[1]:.2f})"
+        else:
+            message = f"L covered ({len(boxes)} rectangles, {len(cut_outs)} pin cut-outs)"
+        report.result(bool(boxes) and not left, f"lef/cover/{layer}", message)
+
+    # Pin access
+    near = []
+    total = 0
+    for layer, shapes in pin_shapes.items():
+        for name, box in shapes:
+            total += 1
+            spacing = SPACING.get(layer, TOLERANCE)
+            if any(distance(box, other) < spacing - TOLERANCE for other in obstructions.get(layer, [])):
+                near.append(f"{name} ({layer})")
+    report.result(total > 0 and not near, "lef/access",
+                  f"{total - len(near)} of {total} pin shapes at least their layer's spacing from its obstructions; "
+                  f"closer: {near[:5]}")
+
+    # Strip pins on the notch's edges
+    strip = sorted(name for name in ports if re.fullmatch(args.notch_ports, name))
+    off_notch, closed_off = [], []
+    if notch is not None:
+        corner_x, corner_y = inner[0]
+        outer_x, outer_y = missing[0]
+        horizontal = (min(corner_x, outer_x), corner_y, max(corner_x, outer_x), corner_y)
+        vertical = (corner_x, min(corner_y, outer_y), corner_x, max(corner_y, outer_y))
+        for name in strip:
+            fronts = []
+            for layer, box in macro["pins"].get(name, {"shapes": []})["shapes"]:
+                if overlap(box, notch):
+                    continue
+                depth = SPACING.get(layer, TOLERANCE)
+                if horizontal[0] - TOLERANCE <= box[0] and box[2] <= horizontal[2] + TOLERANCE:
+                    if close(box[3], corner_y) and outer_y > corner_y:
+                        fronts.append((layer, box, (box[0], corner_y, box[2], corner_y + depth)))
+                    elif close(box[1], corner_y) and outer_y < corner_y:
+                        fronts.append((layer, box, (box[0], corner_y - depth, box[2], corner_y)))
+                if vertical[1] - TOLERANCE <= box[1] and box[3] <= vertical[3] + TOLERANCE:
+                    if close(box[2], corner_x) and outer_x > corner_x:
+                        fronts.append((layer, box, (corner_x, box[1], corner_x + depth, box[3])))
+                    elif close(box[0], corner_x) and outer_x < corner_x:
+                        fronts.append((layer, box, (corner_x - depth, box[1], corner_x, box[3])))
+            if not fronts:
+                off_notch.append(name)
+            elif not any(all(distance(box, other) >= SPACING.get(layer, TOLERANCE) - TOLERANCE
+                             and not overlap(front, other) for other in obstructions.get(layer, []))
+                         for layer, box, front in fronts):
+                closed_off.append(name)
+    report.result(bool(strip) and notch is not None and not off_notch and not closed_off, "lef/strip",
+                  f"{len(strip) - len(off_notch) - len(closed_off)} of {len(strip)} strip ports on a notch edge, "
+                  f"clear of obstructions and open to the notch; off the notch edges: {off_notch[:5]}, "
+                  f"obstructed: {closed_off[:5]}")
 
     # Pins against the netlist's ports
     names = set(macro["pins"])
