@@ -51,10 +51,46 @@ section Floorplan).
      - the wells and every routing and cut layer from li1 to met5 over the
        notch
 
-The LEF abstract is the bounding box, obstructed on every layer from li1 to
-met5 over the whole box. The notch is therefore closed to the top's placer
-and router, even though it is not part of the block. The link receiver that
-fills it has to be placed with that overlap allowed (see `Open items`_).
+The LEF abstract gives the bounding box as its ``SIZE`` and the L itself as
+a polygon on an overlap layer, which is how LEF describes a rectilinear
+block. The wells and li1 to met5 are obstructed over the L only, so the
+notch is open on every layer to the link receiver and to the strip nets.
+Each pin shape sits in a cut-out of the obstruction on its own layer, as
+wide as that layer's spacing to wide metal (0.28 um on met2, 0.4 um on met3
+and 1.6 um on met5). A wire can land on a pin from outside the L, but no
+other wire fits beside it. The strip pins are reached from the notch, the
+met2 pins from the north and the met3 pins from the east.
+
+The overlap layer must exist in the top's technology before ``pset.lef`` is
+read, and the sky130hd tech LEF has none. A flow that reads one tech LEF can
+use a copy of the platform's with this layer added after met5:
+
+.. code-block:: text
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+OpenROAD does not merge a second tech LEF into the first, but the layer can
+also be created between the two reads:
+
+.. code-block:: tcl
+
+   read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+   odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+   read_lef pset.lef
+
+A reader that lacks the layer warns (ODB-0176 in OpenROAD) and skips the
+outline, which is why the outline is the last item of the abstract's
+obstructions. The pins and the routing obstructions still load, and the
+placer then sees only the bounding box.
+
+OpenROAD's own placement commands work on bounding boxes in any case.
+``place_macro`` refuses the link receiver in the notch (MPL-0041) unless it
+is given ``-allow_overlap``, and ``check_placement`` does not compare macros
+with each other. The L is in the database as the ``pset`` master's
+obstruction boxes on ``OVERLAP``, and a top-level script can check the link
+receiver against those.
 
 Pins
 ----
@@ -309,15 +345,18 @@ Views
 
 ``make handoff`` builds the views from the final routed database into the
 hand-off folder (``build/pset/handoff``) and checks them. The LEF must match
-the netlist's ports and the DEF's pins, close the notch on li1 to met5 and
-carry the supplies on met4 or met5 only. OpenSTA must read the model, with
-arcs on every port and the insertion delay on both clock pins. The GDS must
-hold the eight SRAM layouts, and each SDC must read back into exactly the
-constraints of the flow's own files. ``make handoff-check-broken`` shows
-each of these checks failing on a copy that is wrong on purpose. The LEF and
-the Liberty model are also committed under ``views/``, and every whole
-sign-off run compares them with the ones just rebuilt. ``make
-handoff-views`` copies a checked pair there. The committed pair is r16's.
+the netlist's ports and the DEF's pins and carry the DEF's L as its outline.
+Its obstructions must cover the L on every layer apart from the pins'
+cut-outs and leave the notch open, every strip pin must face the notch
+unobstructed, and the supplies must be on met4 or met5 only. OpenSTA must
+read the model, with arcs on every port and the insertion delay on both
+clock pins. The GDS must hold the eight SRAM layouts, and each SDC must read
+back into exactly the constraints of the flow's own files. ``make
+handoff-check-broken`` shows each of these checks failing on a copy that is
+wrong on purpose. The LEF and the Liberty model are also committed under
+``views/``, and every whole sign-off run compares them with the ones just
+rebuilt. ``make handoff-views`` copies a checked pair there. The committed
+pair is r16's.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +370,9 @@ handoff-views`` copies a checked pair there. The committed pair is r16's.
        merged in
      -
    * - ``pset.lef``
-     - OpenROAD's abstract, the bounding box obstructed on li1 to met5, the
-       signal pins on their edges, ``VDD`` and ``VSS`` on met5
+     - OpenROAD's abstract with the L as its outline, obstructed over the L
+       on the wells and li1 to met5, the signal pins on their edges, ``VDD``
+       and ``VSS`` on met5
      -
    * - ``pset_ss_100C_1v60.lib``
      - timing model of the functional mode, with setup and hold on the
@@ -478,12 +518,12 @@ Open items
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.110 mm2 against the goal of 3.903 mm2
-   * - notch in the abstract
-     - The abstract obstructs the notch on every layer, so neither the link
-       receiver nor the 259 strip nets on the notch's edges can use it in
-       the top's tools. The strip pins can be reached only from inside the
-       notch. How the link receiver joins them is to be settled with the
-       chip floorplan.
+   * - link receiver in the notch
+     - OpenROAD's ``place_macro`` and ``check_placement`` use the bounding
+       box, so the link receiver is placed with ``-allow_overlap`` and
+       checked against the L (see `Outline`_). Its place in the notch and
+       the wiring to the 259 strip pins are to be settled with the chip
+       floorplan.
    * - supply pins
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
