@@ -371,7 +371,12 @@ while {$splits % 2 || [to_um [expr {max($core_width / $columns, $core_height / $
 puts [format "%d x %d regions of %.0f x %.0f um" $columns $rows \
   [to_um [expr {$core_width / $columns}]] [to_um [expr {$core_height / $rows}]]]
 
-# Taps of up to 12 leaf drivers
+# Taps of up to 12 leaf drivers within 300 um (half perimeter)
+# In the larger regions a group of twelve could straddle a lane's tables,
+# and its tap, kept off the macros, then sat on one side of them: r20's
+# tap_15 drove gates 455 um apart, and after the slew split its copy drove
+# one of them over 450 um of signal-layer wire with 0.62 ns of slew, which
+# put the latest sink at 3.857 ns on the routed max-RC parasitics.
 set region_drivers [dict create]
 foreach driver $leaf_drivers {
   set point [centre [$driver getBBox]]
@@ -383,7 +388,7 @@ foreach driver $leaf_drivers {
 set taps [dict create]
 set tap_count 0
 dict for {region items} $region_drivers {
-  foreach part [bisect $items 12 1e9] {
+  foreach part [bisect $items 12 300] {
     incr tap_count
     dict lappend taps $region [add_driver sky130_fd_sc_hd__clkbuf_16 clk_core_tap_$tap_count \
       [item_payloads $part] [points_centre $part]]
@@ -525,17 +530,27 @@ proc build_trunk {i0 j0 i1 j1} {
   set node [add_driver $trunk_master $name {} $point]
   set node_net [[output_pin $node] getNet]
   # The legs' inverters go beside the node in its row, in the same strap gap.
+  # A quarter whose node has copies gets a leg inverter for each of them,
+  # because one inverter driving three legs of about 1 mm had 0.55 ns of
+  # slew, over the SDC's 0.45 ns cap on clock slew. The leg inverters are
+  # then loads of the node like any other, so that over trunk_fanout of
+  # them the node gets copies beside it (one node driving eleven had
+  # 0.47 ns).
   set width [[[ord::get_db] findMaster $trunk_master] getWidth]
-  set offsets {-2 -1 1 2}
+  set offset 0
   set node_pins {}
   foreach child $children {
     lassign $child part pins
     if {$quarters} {
-      incr trunk_count
-      set leg_point [list [expr {[lindex $point 0] + [lindex $offsets 0] * $width}] [lindex $point 1]]
-      set offsets [lrange $offsets 1 end]
-      set leg [add_driver $trunk_master ${name}_[join $part _] $pins $leg_point]
-      [$leg findITerm A] connect $node_net
+      set leg_name ${name}_[join $part _]
+      foreach pin $pins {
+        incr trunk_count
+        set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
+        set leg_point [list [expr {[lindex $point 0] + $offset * $width}] [lindex $point 1]]
+        set leg [add_driver $trunk_master $leg_name [list $pin] $leg_point]
+        lappend node_pins [$leg findITerm A]
+        set leg_name ${name}_[join $part _]_$trunk_count
+      }
     } else {
       lappend node_pins {*}$pins
     }
@@ -577,6 +592,14 @@ proc build_trunk {i0 j0 i1 j1} {
 }
 lassign [build_trunk 0 0 $columns $rows] top_pins top_point inverters
 puts "trunk: $trunk_count inverters, $inverters on the way to every tap"
+
+# Stem end
+# The top node and its copies get a clkbuf_16 of their own at the top
+# point. Driven straight from the port buffer over the 1 mm stem, three of
+# them left it 0.52 ns of slew.
+if {[llength $top_pins] > 1} {
+  set top_pins [list [[add_driver sky130_fd_sc_hd__clkbuf_16 clk_core_stem_end $top_pins $top_point] findITerm A]]
+}
 
 # Port buffers
 # The clk_core port buffer drives the stem to the top node, about 1 mm from

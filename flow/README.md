@@ -91,8 +91,9 @@ With regions of at most 300 um the trunk had six inverters. The stem of about 1 
 | 4 x 4, at most 560 um | 10 | 4 | 3.439 ns | 0.42 ns |
 | 4 x 4 | 6 | 4 | 3.343 ns | 0.44 ns |
 | 4 x 4 | 4 | 4 | 3.180 ns | 0.36 ns |
+| 4 x 4, taps within 300 um, a leg inverter for each input of a quarter, a stem-end buffer | 4 | 4 | 3.301 ns | 0.33 ns |
 
-The last is the stage's form. With ten or six loads a node, the nodes that drove five legs of 300 to 500 um came near the SDC's 0.45 ns cap on clock slew. Placing each node at the centre of its children instead of its rectangle's put the western nodes on the die's edge beside the tables and made the latest sink later (3.677 ns), so the nodes stay at their rectangles' centres.
+With ten or six loads a node, the nodes that drove five legs of 300 to 500 um came near the SDC's 0.45 ns cap on clock slew. The fourth form was routed in r20 and gave 3.857 ns at the latest sink on max-RC parasitics (`make check-clock`), because in the larger regions a tap's twelve leaf drivers could straddle a lane's tables: `clk_core_tap_15` drove gates 455 um apart, and its slew-split copy drove one over 450 um of signal-layer wire with 0.62 ns of slew. The last form is the stage's own. Its taps serve leaf drivers within 300 um (half perimeter), the farthest load of any tap is 212 um away, and each input of a quarter's subtree (its node and the node's copies) gets a leg inverter beside the top node, since one inverter driving three 1 mm legs had 0.55 ns of slew. The top node then has copies like any other node, and a `clkbuf_16` at the top point (`clk_core_stem_end`) drives them, since the port buffer driving three of them over the stem had 0.52 ns. Placing each node at the centre of its children instead of its rectangle's put the western nodes on the die's edge beside the tables and made the latest sink later (3.677 ns), so the nodes stay at their rectangles' centres.
 
 On the floorplan of f8cca89 (38%, placement of a scratch run with 7 threads) the stage reads 3.528 ns at the latest sink at the slow corner against 3.5 ns (`checks/clock_tree.tcl` on placement parasitics), 0.76 ns from the earliest to the latest sink, 412 hold buffers (1,502 with the earlier stage in r08), and setup and hold slack of +0.545 and +0.114 ns after its repair. It has not yet been through routing or sign-off. `scripts/clock_report.tcl` reports clock-pin slew and arrivals at one corner a session (`PSET_CORNER=typical` or `slow`).
 
