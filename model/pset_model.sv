@@ -316,7 +316,7 @@ package pset_model_pkg;
     int start_edge;
     logic [255:0] x_hits;
     logic [255:0] y_hits;
-    bit malformed;
+    bit single;
     bit cached;
     logic [511:0] cache_mask;
     logic [127:0] cache_list;
@@ -324,6 +324,7 @@ package pset_model_pkg;
 
   class pset_cluster;
     int crossing;
+    int pin_edge;
     logic [8:0] position;
     logic [7:0] energy;
   endclass
@@ -437,15 +438,11 @@ package pset_model_pkg;
       if (bx) framed = 1;
       last_bx = bx;
 
+      // A crossing followed at once by the next one has no second cycle, and its Y plane stays empty
       if (bx) begin
-        if (phase == 0) begin
-          crossings[crossing_count].malformed = 1;
-          c = new;
-          c.malformed = 1;
-        end else begin
-          c = new;
-          c.malformed = 0;
-        end
+        if (phase == 0) crossings[crossing_count].single = 1;
+        c = new;
+        c.single = 0;
         crossing_count++;
         c.start_edge = e;
         c.x_hits = '0;
@@ -475,6 +472,7 @@ package pset_model_pkg;
       if (valid0) begin
         cluster = new;
         cluster.crossing = (phase < 2) ? crossing_count : -1;
+        cluster.pin_edge = e;
         cluster.position = position0;
         cluster.energy = energy0;
         clusters[2 * e] = cluster;
@@ -482,6 +480,7 @@ package pset_model_pkg;
       if (valid1) begin
         cluster = new;
         cluster.crossing = (phase < 2) ? crossing_count : -1;
+        cluster.pin_edge = e;
         cluster.position = position1;
         cluster.energy = energy1;
         clusters[2 * e + 1] = cluster;
@@ -653,8 +652,9 @@ package pset_model_pkg;
       logic [31:0] road;
       logic [31:0] position;
       logic [127:0] list;
-      partial = crossings[cluster.crossing].malformed;
       start = crossings[cluster.crossing].start_edge;
+      // A cluster in the only cycle of a crossing gives its energy, but its pair is free
+      partial = crossings[cluster.crossing].single && cluster.pin_edge == start;
       now = settings_at(start);
       valid = now.control[lane];
       word = '0;
@@ -663,7 +663,6 @@ package pset_model_pkg;
       j = cluster.crossing - int'(earlier.latency);
       if (j >= 1) begin
         if (!crossings.exists(j)) return $sformatf("list of crossing %0d is not known", j);
-        partial |= crossings[j].malformed;
         list = list_of(j, settings_at(crossings[j].start_edge).mask);
       end else begin
         list = LIST_EMPTY;

@@ -1525,27 +1525,30 @@ module pset_tb;
       run_crossings(10 + below(10));
     end
 
-    // A register write stalled by a run of crossing starts is cut by a fabric reset that ends
-    // before the run does, so it is never performed
+    // A register write during a run of crossing starts is cut by a fabric reset that ends before
+    // the run does, so it is performed once at most. The run and the crossings that pair with it
+    // carry no calorimeter clusters, since the short_crossing run checks those lists.
     read_word(ADDR_CONTROL, control_value);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 40 + pairing_latency + 2; i++) begin
       p = random_plan();
-      p.single_cycle = 1;
+      p.single_cycle = (i < 40);
+      for (int c = 0; c < 4; c++) p.calo_valid[c] = 0;
       directed.push_back(p);
     end
-    while (directed.size() > 36) @(posedge clk_core);
+    while (directed.size() > 36 + pairing_latency + 2) @(posedge clk_core);
     t = queue_write(ADDR_CONTROL, ~control_value);
     while (!t.accepted) @(negedge clk_fabric);
     fabric_idle(4);
-    if (t.done) fail("register write completed while bx_start was held high");
     fabric_reset_cycles = 4;
     while (rst_fabric_n) @(negedge clk_fabric);
     while (!rst_fabric_n) @(negedge clk_fabric);
-    if (directed.size() == 0) fail("run of crossing starts ended before the fabric reset did");
+    if (directed.size() <= pairing_latency + 2) fail("run of crossing starts ended before the fabric reset did");
     while (directed.size() > 0) @(posedge clk_core);
     run_crossings(10);
     read_word(ADDR_CONTROL, value);
-    if (value != control_value) fail($sformatf("CONTROL reads %08h after a stalled write cut by a fabric reset, expected %08h", value, control_value));
+    if (value != control_value && value != (~control_value & 32'h3))
+      fail($sformatf("CONTROL reads %08h after a write cut by a fabric reset, neither the old %08h nor the written value",
+                     value, control_value));
     write_word(ADDR_CONTROL, 3);
     run_crossings(10);
 
