@@ -588,6 +588,13 @@ package pset_model_pkg;
       return !second_edge.exists(e);
     endfunction
 
+    // Crossing k takes the L that holds after the first cycle of crossing k - 1, which is where
+    // its list is read, so a write in a pause applies from the second crossing after it
+    function int latency_edge(int k);
+      if (crossings.exists(k - 1)) return crossings[k - 1].start_edge + 1;
+      return crossings[k].start_edge - 1;
+    endfunction
+
     function void tidy(pset_write w);
       if (w.lo >= NEVER) return;
       while (w.lo < w.hi && w.lo <= current_edge && !allowed(w, w.lo)) w.lo++;
@@ -659,7 +666,7 @@ package pset_model_pkg;
       valid = now.control[lane];
       word = '0;
       if (!valid) return "";
-      earlier = settings_at(start - 1);
+      earlier = settings_at(latency_edge(cluster.crossing));
       j = cluster.crossing - int'(earlier.latency);
       if (j >= 1) begin
         if (!crossings.exists(j)) return $sformatf("list of crossing %0d is not known", j);
@@ -797,13 +804,13 @@ package pset_model_pkg;
       choices.delete();
       assignment.delete();
       points.push_back(start);
-      points.push_back(start - 1);
+      points.push_back(latency_edge(cluster.crossing));
       gather_settings(points);
       total = combinations();
       for (int index = 0; index < total; index++) begin
         settings_t earlier;
         if (!load_combination(index)) continue;
-        earlier = settings_at(start - 1);
+        earlier = settings_at(latency_edge(cluster.crossing));
         if (cluster.crossing - int'(earlier.latency) >= 1)
           points.push_back(crossings[cluster.crossing - int'(earlier.latency)].start_edge);
       end
