@@ -41,13 +41,13 @@
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=bypass",
-      "+test=latency",
+      "+test=bypass,latency",
       "+test=ahb",
       "+test=short_fabric_reset",
       "+test=missing_map",
       "+test=core_reset_tables",
-      "+test=short_core_reset"
+      "+test=short_core_reset",
+      "+test=short_crossing,triple_start,stuck_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -376,16 +376,17 @@ module pset_tb;
   endclass
 
   bit traffic_on = 0;
-  int calo_percent = 100;
-  int electron_percent = 70;
-  int busy_percent = 8;
-  int row_runs_percent = 55;
-  bit correlate = 1;
+  bit bx_stuck;
+  int calo_percent;
+  int electron_percent;
+  int busy_percent;
+  int row_runs_percent;
+  bit correlate;
   // Calorimeter clusters are planned this many crossings ahead, with electrons placed in the
   // strip maps that they will pair with
-  int pairing_latency = 3;
+  int pairing_latency;
   int generated = 0;
-  bit fixed_maps = 0;
+  bit fixed_maps;
   logic [255:0] fixed_x;
   logic [255:0] fixed_y;
   int lane_positions [2][$];
@@ -524,7 +525,7 @@ module pset_tb;
         current = (directed.size() > 0) ? directed.pop_front() : random_plan();
         fresh_crossings++;
         drive_cycle(current, 0);
-        generator_phase = current.single_cycle ? 0 : 1;
+        generator_phase = (current.single_cycle || bx_stuck) ? 0 : 1;
       end else begin
         drive_idle();
       end
@@ -561,6 +562,7 @@ module pset_tb;
     real accept_time;
     int done_edge;
     real done_time;
+    int done_fabric;
     int write_id;
 
     function new(bit write_in, logic [15:0] address_in, logic [31:0] data_in);
@@ -621,6 +623,7 @@ module pset_tb;
     t.read_data = read_data;
     t.done_edge = core_edges;
     t.done_time = $realtime;
+    t.done_fabric = fabric_edges;
     t.done = 1;
     if (t.write_id >= 0 && response != RESP_RESET) begin
       if (response == RESP_OKAY) how = END_OKAY;
@@ -2463,6 +2466,309 @@ module pset_tb;
     $display("short_core_reset: %0d reset steps, %0d writes ended with OKAY", core_steps, core_steps_okay);
   endtask
 
+  // Crossings of one cycle. The directed clusters carry tagged energies (see tag_clusters) and
+  // every other cluster keeps its energy below F0h.
+
+  function automatic crossing_plan untagged_plan();
+    crossing_plan p;
+    p = random_plan();
+    for (int i = 0; i < 4; i++) if (p.calo_energy[i][7:4] == TAG_HIGH) p.calo_energy[i] ^= 8'h80;
+    return p;
+  endfunction
+
+  function automatic void drop_first_cycle_clusters(crossing_plan p);
+    p.calo_valid[0] = 0;
+    p.calo_valid[2] = 0;
+  endfunction
+
+  // Both clusters of the tagged crossing, on both lanes, must give the candidate of the list of
+  // crossing paired
+  task automatic check_tagged(int tag, int crossing, int paired, bit found, logic [22:0] fields, string about);
+    logic [31:0] expected;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int cycle = 0; cycle < 2; cycle++) begin
+        expected = {found, TAG_HIGH, 4'(tag + cycle), fields};
+        if (tagged_count[lane][tag + cycle] != 1)
+          fail($sformatf("lane %0d gave %0d candidates for the cluster of crossing %0d, expected 1", lane,
+                         tagged_count[lane][tag + cycle], crossing));
+        else if (tagged_word[lane][tag + cycle] != expected)
+          fail($sformatf("lane %0d paired crossing %0d with the list of crossing %0d (%s): expected %s, got %s", lane, crossing,
+                         paired, about, describe_word(expected), describe_word(tagged_word[lane][tag + cycle])));
+      end
+    end
+  endtask
+
+  function automatic bit starts_at(int crossing, int edge_at);
+    return model.crossings.exists(crossing) && model.crossings[crossing].start_edge == edge_at;
+  endfunction
+
+  // Crossing j has no second cycle, since j + 1 starts in the next cycle with its own X map.
+  // Crossing j + 3 pairs with j's list at L = 3, whose Y rows must be empty even though
+  // j + 1's X clusters (131 and 209) sit next to j's own (130 and 208) in the window.
+  task automatic test_short_crossing();
+    int entries [$];
+    crossing_plan p;
+    logic [255:0] x_short;
+    logic [255:0] x_next;
+    logic [31:0] value;
+    int j;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int lane = 0; lane < 2; lane++) write_entry(lane, MAP_ENTRY, 32'hFF80_FF80, 32'h0);
+    configure(2'b11, 3, 8'h11, 8'd0);
+    calo_percent = 100;
+    correlate = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+
+    x_short = with_run(with_run(with_run({128'd0, noise_row()}, 1, 2, 1), 1, 80, 1), 1, 40, 2);
+    x_next = with_run(with_run({128'd0, noise_row()}, 1, 3, 1), 1, 81, 1);
+    j = model.crossing_count + 300;
+    for (int i = 0; i < 307; i++) begin
+      p = untagged_plan();
+      if (i == 299) begin
+        p.x_hits = x_short;
+        p.single_cycle = 1;
+      end
+      if (i == 300) begin
+        p.x_hits = x_next;
+        drop_first_cycle_clusters(p);
+      end
+      if (i == 302) tag_clusters(p, 0);
+      directed.push_back(p);
+    end
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    stop_traffic();
+
+    if (!model.crossings.exists(j) || model.crossings[j].x_hits != x_short || !starts_at(j + 1, model.crossings[j].start_edge + 1)
+        || !starts_at(j + 3, model.crossings[j].start_edge + 5))
+      fail($sformatf("bench lost count of the crossings: crossing %0d is not the one of one cycle", j));
+    check_tagged(0, j + 3, j, 0, {9'd0, 9'd0, 5'd31}, "no second cycle, so no Y clusters");
+    read_word(ADDR_STATUS, value);
+    if (!value[0]) fail($sformatf("STATUS reads %08h after a crossing of one cycle, FRAMING clear", value));
+  endtask
+
+  // Three crossing starts in a row at L = 3. The list of crossing j is read for crossing j + 3
+  // in the second cycle of j + 2, four edges after j's start, which is where a Y write of j
+  // in its own second cycle would fall. Every cycle carries calorimeter clusters except the
+  // first cycle of j + 2, which comes right after a crossing of one cycle and is left out so that
+  // the run judges the read of entry j alone.
+  task automatic test_triple_start();
+    int entries [$];
+    crossing_plan p;
+    logic [255:0] x_first;
+    int j;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int lane = 0; lane < 2; lane++) write_entry(lane, MAP_ENTRY, 32'hFF00_FF00, {5'd0, 11'd600, 5'd0, 11'd200});
+    configure(2'b11, 3, 8'h11, 8'd2);
+    calo_percent = 100;
+    correlate = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+
+    // Crossing j - 256 wrote the same entry, so the word that the Y rows held before is known
+    x_first = with_run(with_run('0, 0, 25, 1), 1, 40, 2);
+    j = model.crossing_count + 261;
+    for (int i = 0; i < 270; i++) begin
+      p = untagged_plan();
+      if (i == 260) begin
+        p.x_hits = x_first;
+        p.single_cycle = 1;
+      end
+      if (i == 261) p.single_cycle = 1;
+      if (i == 262) drop_first_cycle_clusters(p);
+      if (i == 263) tag_clusters(p, 0);
+      directed.push_back(p);
+    end
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    stop_traffic();
+
+    if (!model.crossings.exists(j) || model.crossings[j].x_hits != x_first || !starts_at(j + 2, model.crossings[j].start_edge + 2)
+        || !starts_at(j + 3, model.crossings[j].start_edge + 4) || !model.crossings.exists(j - 256))
+      fail($sformatf("bench lost count of the crossings: crossing %0d is not the first of three starts", j));
+    check_tagged(0, j + 3, j, 0, {9'd0, 9'd0, 5'd31}, "X clusters and no second cycle");
+  endtask
+
+  // A bx_start stuck high (a link fault) must not hold register writes or the bus. Each
+  // transfer runs alone on the bus, so its time is the slave's own.
+
+  localparam int REGISTER_BOUND = 8;
+  localparam int TABLE_BOUND = 10;
+  localparam int HANG_LIMIT = 150;
+
+  int regular_from = -1;
+  int longest [2][2];
+
+  task automatic stuck_begin();
+    if (bx_stuck) return;
+    bx_stuck = 1;
+    run_crossings(3);
+  endtask
+
+  // Back to regular framing. The last crossings of one cycle and the crossings that pair with
+  // their lists carry no calorimeter clusters.
+  task automatic stuck_end();
+    int percent;
+    if (!bx_stuck) return;
+    percent = calo_percent;
+    calo_percent = 0;
+    repeat (4) @(posedge clk_core);
+    bx_stuck = 0;
+    regular_from = fabric_edges;
+    run_crossings(pairing_latency + 2);
+    calo_percent = percent;
+  endtask
+
+  // Cycles are counted from the address phase to the last data-phase cycle, both included. A
+  // transfer still waiting after HANG_LIMIT cycles fails, and regular framing is restored to
+  // free the bus.
+  task automatic timed_transfer(ahb_transfer t, int bound, string what);
+    int waited;
+    int cycles;
+    waited = 0;
+    while (!t.accepted && waited < HANG_LIMIT) begin
+      @(negedge clk_fabric);
+      waited++;
+    end
+    if (!t.accepted) finish_run($sformatf("%s was not taken on the bus", what));
+    while (!t.done && fabric_edges - t.accept_fabric < HANG_LIMIT) @(negedge clk_fabric);
+    if (!t.done) begin
+      stuck_end();
+      while (!t.done && fabric_edges - regular_from < HANG_LIMIT) @(negedge clk_fabric);
+      if (!t.done) finish_run($sformatf("%s under a stuck bx_start never completed, even after bx_start fell", what));
+      fail($sformatf("%s under a stuck bx_start still waited %0d clk_fabric cycles after its address phase (bound %0d), and completed %0d cycles after bx_start fell",
+                     what, HANG_LIMIT, bound, t.done_fabric - regular_from));
+    end else if (t.response != RESP_OKAY) begin
+      fail($sformatf("%s%s ended with response %0d", what, bx_stuck ? " under a stuck bx_start" : "", t.response));
+    end else begin
+      cycles = t.done_fabric - t.accept_fabric + 1;
+      if (cycles > longest[bx_stuck][bound == TABLE_BOUND]) longest[bx_stuck][bound == TABLE_BOUND] = cycles;
+      if (cycles > bound)
+        fail($sformatf("%s%s took %0d clk_fabric cycles, bound %0d", what, bx_stuck ? " under a stuck bx_start" : "", cycles, bound));
+    end
+  endtask
+
+  task automatic timed_write(logic [15:0] address, logic [31:0] data, int bound);
+    ahb_transfer t;
+    wait_bus_idle();
+    fabric_idle(2);
+    t = queue_write(address, data);
+    timed_transfer(t, bound, $sformatf("write of %08h to %04h", data, address));
+  endtask
+
+  task automatic timed_read(logic [15:0] address, int bound, output logic [31:0] value);
+    ahb_transfer t;
+    wait_bus_idle();
+    fabric_idle(2);
+    t = queue_read(address);
+    timed_transfer(t, bound, $sformatf("read of %04h", address));
+    value = t.read_data;
+  endtask
+
+  task automatic test_stuck_start();
+    int entries [$];
+    logic [15:0] targets [7] = '{ADDR_CONTROL, ADDR_STATUS, ADDR_WEIGHTS, ADDR_PENALTY, ADDR_MASK + 16'h0C, ADDR_LATENCY, ADDR_CONTROL};
+    logic [31:0] data [7] = '{32'h0, 32'h1, 32'h0000_005A, 32'h0000_0017, 32'h0001_0000, 32'h3, 32'h3};
+    logic [15:0] reads [7] = '{ADDR_ID, ADDR_CONTROL, ADDR_LATENCY, ADDR_WEIGHTS, ADDR_PENALTY, ADDR_STATUS, ADDR_MASK + 16'h0C};
+    logic [31:0] value;
+    int latency;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    configure(2'b11, 4, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    electron_percent = 90;
+    traffic_on = 1;
+    run_crossings(20);
+
+    // Regular framing: each setting applies to both clusters of a crossing alike, which the
+    // model checks, and completes within its bound
+    for (int i = 0; i < 30; i++) begin
+      case (i % 3)
+        0: timed_write(ADDR_WEIGHTS, {24'(random_word()), 8'(random_word()) | 8'h11}, REGISTER_BOUND);
+        1: timed_write(ADDR_PENALTY, below(16), REGISTER_BOUND);
+        default: begin
+          latency = 3 + below(5);
+          timed_write(ADDR_LATENCY, latency, REGISTER_BOUND);
+          pairing_latency = latency;
+        end
+      endcase
+      run_crossings(2 + below(4));
+    end
+    timed_write(ADDR_LATENCY, 3, REGISTER_BOUND);
+    pairing_latency = 3;
+    road_image[1][301] = 32'hE040_A020;
+    timed_write(ADDR_ROAD1 + 16'(4 * 301), road_image[1][301], TABLE_BOUND);
+    timed_read(ADDR_ROAD1 + 16'(4 * 301), TABLE_BOUND, value);
+    timed_write(ADDR_STATUS, 32'h3, REGISTER_BOUND);
+    timed_read(ADDR_STATUS, REGISTER_BOUND, value);
+    if (value != 0) fail($sformatf("STATUS reads %08h under regular framing", value));
+
+    // bx_start stuck high, which sets FRAMING, then the writes that software would make
+    correlate = 0;
+    calo_percent = 60;
+    run_crossings(6);
+    stuck_begin();
+    timed_read(ADDR_STATUS, REGISTER_BOUND, value);
+    if (!value[0]) fail($sformatf("STATUS reads %08h under a stuck bx_start, FRAMING clear", value));
+    foreach (targets[i]) begin
+      stuck_begin();
+      timed_write(targets[i], data[i], REGISTER_BOUND);
+      if (targets[i] != ADDR_STATUS) begin
+        timed_read(targets[i], REGISTER_BOUND, value);
+        if (value != written_value_of(targets[i], data[i]))
+          fail($sformatf("%04h reads %08h after a write of %08h under a stuck bx_start", targets[i], value, data[i]));
+      end
+    end
+
+    // Reads and table accesses alike
+    stuck_begin();
+    foreach (reads[i]) timed_read(reads[i], REGISTER_BOUND, value);
+    road_image[1][300] = 32'h7F30_6010;
+    timed_write(ADDR_ROAD1 + 16'(4 * 300), road_image[1][300], TABLE_BOUND);
+    timed_read(ADDR_ROAD1 + 16'(4 * 300), TABLE_BOUND, value);
+    if (value != road_image[1][300]) fail($sformatf("ROAD1 entry 300 reads %08h under a stuck bx_start, written %08h", value, road_image[1][300]));
+    timed_read(ADDR_POSITION0 + 16'(4 * 7), TABLE_BOUND, value);
+    stuck_end();
+
+    // Regular framing again, with a clean STATUS
+    calo_percent = 100;
+    run_crossings(20);
+    timed_write(ADDR_STATUS, 32'h3, REGISTER_BOUND);
+    timed_read(ADDR_STATUS, REGISTER_BOUND, value);
+    if (value != 0) fail($sformatf("STATUS reads %08h after bx_start returned to regular framing", value));
+    run_crossings(10);
+    stop_traffic();
+    $display("stuck_start: longest register and table accesses %0d and %0d cycles under regular framing, %0d and %0d under a stuck bx_start",
+             longest[0][0], longest[0][1], longest[1][0], longest[1][1]);
+  endtask
+
+  // Stimulus settings that a scenario starts from
+  function automatic void stimulus_defaults();
+    bx_stuck = 0;
+    calo_percent = 100;
+    electron_percent = 70;
+    busy_percent = 8;
+    row_runs_percent = 55;
+    correlate = 1;
+    pairing_latency = 3;
+    fixed_maps = 0;
+    directed.delete();
+    planned.delete();
+  endfunction
+
+  // Scenarios that share a run each start from a core reset
+  task automatic restart_scenario();
+    stop_traffic();
+    wait_bus_idle();
+    core_reset_pulse(2.3, 44.3);
+    wait_core_ready();
+    fabric_idle(12);
+    stimulus_defaults();
+    check_reset_values(1);
+  endtask
+
   // Watchdog and test selection
 
   initial begin
@@ -2470,9 +2776,21 @@ module pset_tb;
     finish_run("watchdog: the test did not finish in 3 ms of simulated time");
   end
 
+  // A run can name several scenarios, separated by commas. The scenarios that pick their own
+  // clock phases must run alone.
   initial begin
     string problems;
+    string scenarios [$];
+    int from;
+    stimulus_defaults();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        scenarios.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
@@ -2480,21 +2798,28 @@ module pset_tb;
     problems = self_test(CLUSTERS_KEPT);
     if (problems != "") fail({"model self-test failed:", problems});
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "clusters": test_clusters();
-      "config": test_config();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "bypass": test_bypass();
-      "latency": test_latency();
-      "ahb": test_ahb();
-      "short_fabric_reset": test_short_fabric_reset();
-      "missing_map": test_missing_map();
-      "core_reset_tables": test_core_reset_tables();
-      "short_core_reset": test_short_core_reset();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (scenarios[i]) begin
+      if (i > 0) restart_scenario();
+      $display("pset_tb: scenario %s", scenarios[i]);
+      case (scenarios[i])
+        "workload": test_workload();
+        "clusters": test_clusters();
+        "config": test_config();
+        "core_reset": test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "bypass": test_bypass();
+        "latency": test_latency();
+        "ahb": test_ahb();
+        "short_fabric_reset": test_short_fabric_reset();
+        "missing_map": test_missing_map();
+        "core_reset_tables": test_core_reset_tables();
+        "short_core_reset": test_short_core_reset();
+        "short_crossing": test_short_crossing();
+        "triple_start": test_triple_start();
+        "stuck_start": test_stuck_start();
+        default: fail({"unknown test ", scenarios[i]});
+      endcase
+    end
     wait_bus_idle();
     repeat (30) @(posedge clk_core);
     if (model.candidates_checked == 0) fail("no candidate was checked");
