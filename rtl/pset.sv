@@ -149,14 +149,15 @@ module pset
   logic         list_load;
 
   pset_delay_line u_delay_line (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .crossing_start(bx_start_q),
-    .words_first   (finder_first[1]),
-    .words         (finder_words),
-    .latency       (latency),
-    .list          (list),
-    .list_load     (list_load)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .crossing_start  (bx_start_q),
+    .words_first     (finder_first[1]),
+    .words_next_first(finder_first[0]),
+    .words           (finder_words),
+    .latency         (latency),
+    .list            (list),
+    .list_load       (list_load)
   );
 
   // Configuration
@@ -182,6 +183,7 @@ module pset
     .rst_n           (core_rst_n),
     .scan_enable     (scan_enable),
     .crossing_start  (bx_start_q),
+    .previous_start  (bx_start_d1),
     .request         (core_request),
     .address         (core_address),
     .write           (core_write),

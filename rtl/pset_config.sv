@@ -4,6 +4,10 @@
 // value never applies to part of a crossing. A table access drives port 0 of
 // the selected tables for one cycle and, for a read, takes the word the lane
 // has captured one edge after the SRAM sampled it.
+//
+// A write also goes ahead at the end of a cycle with crossing_start that
+// follows another one. Framing is already broken there, and with bx_start
+// stuck high no other edge would come, so the wait is one cycle at most.
 module pset_config
   import pset_pkg::*;
 (
@@ -11,6 +15,7 @@ module pset_config
   input  logic                    rst_n,
   input  logic                    scan_enable,
   input  logic                    crossing_start,
+  input  logic                    previous_start,
 
   input  logic                    request,
   input  logic [15:2]             address,
@@ -47,6 +52,7 @@ module pset_config
   logic        table_window;
   logic        register_access;
   logic        register_pending;
+  logic        register_open;
   logic        register_write;
   logic        register_done;
   logic        table_load;
@@ -75,8 +81,9 @@ module pset_config
 
   // Register and mask access, done in the request cycle when it can be
   assign register_access = (request && !table_window) || register_pending;
-  assign register_write = register_access && write && !crossing_start;
-  assign register_done = register_access && (!write || !crossing_start);
+  assign register_open = !crossing_start || previous_start;
+  assign register_write = register_access && write && register_open;
+  assign register_done = register_access && (!write || register_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -11,6 +11,14 @@
 // L = 2 the read would share edge s + 4 with the Y write, and a port 1 read of
 // the word that port 0 writes at the same edge does not return the new word,
 // so 3 is the smallest latency that works.
+//
+// A crossing that the next one follows at once has no second cycle, and the
+// finder words after its X words are the next crossing's X clusters. We write
+// its Y rows as empty slots at the edge of its X write instead. The Y port is
+// free at that edge, since only a crossing that started one cycle earlier
+// could write there, and that one has no second cycle either. The read of
+// any entry then comes at least one edge after its last write, whatever the
+// crossings in between last.
 module pset_delay_line
   import pset_pkg::*;
 (
@@ -18,6 +26,7 @@ module pset_delay_line
   input  logic         rst_n,
   input  logic         crossing_start,
   input  logic         words_first,
+  input  logic         words_next_first,
   input  logic [63:0]  words,
   input  logic [7:0]   latency,
   output logic [127:0] list,
@@ -54,9 +63,12 @@ module pset_delay_line
   assign list_load = start_delay[2];
 
   // Write addresses follow the finder words
-  logic [7:0] x_address;
-  logic [7:0] y_address;
-  logic       y_write;
+  logic [7:0]  x_address;
+  logic [7:0]  y_address;
+  logic        y_write;
+  logic        y_enable;
+  logic [7:0]  y_write_address;
+  logic [63:0] y_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,9 +78,14 @@ module pset_delay_line
     end else begin
       x_address <= crossing_number;
       y_address <= x_address;
-      y_write <= words_first;
+      y_write <= words_first && !words_next_first;
     end
   end
+
+  // Empty Y rows of a crossing without a second cycle
+  assign y_enable = y_write || (words_first && words_next_first);
+  assign y_write_address = y_write ? y_address : x_address;
+  assign y_words = y_write ? words : LIST_EMPTY[63:0];
 
   // Read request
   // We read in the second cycle of the crossing rather than the first, so the
@@ -121,10 +138,10 @@ module pset_delay_line
 
   pset_sram_256x32 u_sram_y0 (
     .clk        (clk),
-    .enable0    (y_write),
+    .enable0    (y_enable),
     .write0     (1'b1),
-    .address0   (y_address),
-    .write_data0(words[31:0]),
+    .address0   (y_write_address),
+    .write_data0(y_words[31:0]),
     .read_data0 (),
     .enable1    (read_enable),
     .address1   (read_address),
@@ -133,10 +150,10 @@ module pset_delay_line
 
   pset_sram_256x32 u_sram_y1 (
     .clk        (clk),
-    .enable0    (y_write),
+    .enable0    (y_enable),
     .write0     (1'b1),
-    .address0   (y_address),
-    .write_data0(words[63:32]),
+    .address0   (y_write_address),
+    .write_data0(y_words[63:32]),
     .read_data0 (),
     .enable1    (read_enable),
     .address1   (read_address),
