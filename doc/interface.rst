@@ -101,8 +101,8 @@ Resets
 
 ``rst_core_n`` passes through a two-stage synchronizer. The core domain
 enters reset as soon as the pin falls and leaves it at the second rising edge
-of ``clk_core`` after the pin rises. Inputs registered before that edge are
-ignored. A core reset alone has these effects.
+of ``clk_core`` after the pin rises. Inputs registered at that edge or
+before it are ignored. A core reset alone has these effects.
 
 * Every core register returns to its reset value (see the register map), the
   lanes and the delay line are emptied, and every delay-line entry counts as
@@ -127,7 +127,8 @@ ignored. A core reset alone has these effects.
 transfer in the first cycle after it rises. A fabric reset alone returns the
 AHB slave to idle and leaves the core domain running. Configuration
 registers and tables keep their values. The reset can be of any length,
-even shorter than a ``clk_fabric`` cycle.
+even shorter than a ``clk_fabric`` cycle. During a fabric reset
+``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero.
 
 The core side sees the request fall within three ``clk_core`` cycles of the
 reset's assertion. An access that it took before then is completed but
@@ -154,6 +155,12 @@ arrives in the wrong cycle reads as having no hits. Every crossing writes its
 delay-line entry in all four SRAMs, so such a plane is written as empty
 slots (0xFF) and the entry never keeps the clusters of the crossing 256
 earlier. Crossings are counted from 1 after each core reset.
+
+A cycle with ``bx_start`` high is the first cycle of its crossing only, so a
+crossing followed at once by another has no second cycle, and its Y plane
+reads as having no hits. A cycle that belongs to no crossing comes before
+the first ``bx_start`` after a core reset or in a pause in ``bx_start``. A
+map in such a cycle is not stored, and sets ``PLANE`` if it is an X map.
 
 The status bit ``FRAMING`` is set when, after the first ``bx_start`` since
 reset, ``bx_start`` is high or low in two cycles in a row. The status bit
@@ -199,7 +206,10 @@ registered at edge n with ``caloN_valid`` high and lane N enabled gives
 ``candN_valid`` high in the cycle after edge n + 9. A cluster arriving while
 its lane is disabled is ignored. The two clusters of a lane in crossing k
 (registered in its first and second cycle) are both paired with the list of
-crossing k - L.
+crossing k - L. A cluster registered in a cycle that belongs to no crossing
+still gives one candidate with its energy, but its pair is free, and so is
+the pair of a cluster registered in the first cycle of a crossing that has
+no second cycle.
 
 The lane reads its road table and position table at ``caloN_position``.
 
@@ -369,19 +379,24 @@ and ends in one of two ways.
   is unmapped or not word-aligned, when ``ahb_hsize`` is not 2 (word), when
   it writes ``ID`` or reads ``ROAD_BOTH`` or ``POSITION_BOTH``, when it writes
   ``LATENCY`` with a value outside 3 to 255, or when the core domain is in
-  reset. Address and size faults give ERROR in the first data-phase cycle. A
-  latency value fault gives ERROR after one wait state, and a core reset
-  gives it when seen. A transfer that gets ERROR changes nothing.
+  reset. Address and size faults, writes to ``ID`` and reads of
+  ``ROAD_BOTH`` or ``POSITION_BOTH`` give ERROR in the first data-phase
+  cycle. A latency value fault gives ERROR after one wait state, and a core
+  reset gives it within six ``clk_fabric`` cycles of the later of the
+  address phase and the reset's assertion. A transfer that gets ERROR
+  changes nothing.
 * OKAY, after wait states while the access crosses into the core domain and
   back. The first data-phase cycle is always a wait state. Read data appears
   on ``ahb_hrdata`` in the cycle in which ``ahb_hreadyout`` rises.
 
 A register access takes six to eight ``clk_fabric`` cycles from its
-address phase to its last data-phase cycle, and a table access eight to
-ten. The master can start the next transfer in the cycle in which one
-completes, and the slave then holds it in wait states until the crossing is
-free, which adds two to three cycles. A register write also waits for the
-crossing boundary (see Ordering), so a ``bx_start`` stuck high stalls it.
+address phase to its last data-phase cycle, counting the address-phase
+cycle and every data-phase cycle, and a table access eight to ten. The
+master can start the next transfer in the cycle in which one completes, and
+the slave then holds it in wait states until the crossing is free, which
+adds two to three cycles. A register write also waits for the crossing
+boundary (see Ordering). That wait is at most one ``clk_core`` cycle
+whatever ``bx_start`` does, and it is included in the times above.
 
 Ordering
 --------
@@ -404,11 +419,18 @@ Where two requests meet on one address or resource, the outcome is as below.
        crossing boundary
      - The core performs the write at the edge that registers the first
        cycle of a crossing. The new value applies to that whole crossing and
-       to every later one, and never to part of a crossing.
+       to every later one, and never to part of a crossing. When
+       ``bx_start`` is high in two cycles in a row (a framing fault), a
+       waiting write is performed at the end of the second of them, and can
+       then apply from that crossing's second cycle.
    * - ``LATENCY`` write under traffic
-     - Performed at the same edge as above, at the start of crossing k. The
+     - Performed at the same edge as above, at the start of crossing k, or
+       after a framing fault at the end of crossing k's first cycle. The
        new L applies from crossing k + 1 on, whose clusters pair with the
-       list of crossing k + 1 - L. Crossings before that use the old L.
+       list of crossing k + 1 - L. Crossings before that use the old L. In
+       general crossing k uses the L that holds after the edge that ends
+       the first cycle of crossing k - 1, so a write in a pause applies
+       from the second crossing after it.
    * - ``STATUS`` clear against a new event
      - The bit stays set.
    * - AHB access against a core reset

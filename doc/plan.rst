@@ -95,8 +95,15 @@ link receivers deliver a fixed cadence.
 Register and mask writes are performed at the edge that ends a cycle whose
 registered ``bx_start`` is low. With regular framing that is always the edge
 m that starts a crossing, so a new mask, weight, penalty or lane enable
-applies to a whole crossing and never to half of one. The write waits at
-most one cycle for that edge.
+applies to a whole crossing and never to half of one. A write is also
+performed at the end of a cycle whose registered ``bx_start`` is high for
+the second cycle in a row. Framing is broken there already, and with
+``bx_start`` stuck high no other edge would come. The write therefore waits
+at most one cycle, whatever ``bx_start`` does.
+
+A cycle with ``bx_start`` high is the first cycle of its crossing only. When
+the next crossing starts in the cycle after it, the crossing has no second
+cycle, and its Y rows are written as empty slots (see Delay line).
 
 Strip path
 ----------
@@ -160,6 +167,17 @@ j + L is read at crossing j + L's start, which is j's start plus 2L. The
 read must come after the write, so 2L > 4, which gives L of at least 3.
 L = 2 would read at the same falling edge as the Y write, which the SRAM
 does not define.
+
+**Crossings of one cycle.** When crossing j + 1 starts in the cycle after
+j's start, the finder words after j's X words are j + 1's X clusters. The
+Y SRAMs then write empty slots for j at j's X write (its start plus 3), and
+j gets no later Y write. The Y port is free at that edge, because only a
+crossing that started one cycle before j could write there, and that one
+has no second cycle either. The read of entry j for crossing j + L comes in
+the second cycle of crossing j + L - 1, which starts at j's start plus 2
+at the soonest when L = 3. The read is then sampled at j's start plus 4 or
+later, at least one edge after j's last write, whatever the crossings in
+between last.
 
 **Empty entries.** SRAM contents are random at power-up, and entries
 written before a core reset belong to another run. A count of crossings
