@@ -158,7 +158,8 @@ earlier. Crossings are counted from 1 after each core reset.
 
 A cycle with ``bx_start`` high is the first cycle of its crossing only, so a
 crossing followed at once by another has no second cycle, and its Y plane
-reads as having no hits. A cycle that belongs to no crossing comes before
+reads as having no hits. The pair in the candidate of a calorimeter cluster
+registered in a cycle with ``bx_start`` high right after another is free. A cycle that belongs to no crossing comes before
 the first ``bx_start`` after a core reset or in a pause in ``bx_start``. A
 map in such a cycle is not stored, and sets ``PLANE`` if it is an X map.
 
@@ -207,9 +208,9 @@ registered at edge n with ``caloN_valid`` high and lane N enabled gives
 its lane is disabled is ignored. The two clusters of a lane in crossing k
 (registered in its first and second cycle) are both paired with the list of
 crossing k - L. A cluster registered in a cycle that belongs to no crossing
-still gives one candidate with its energy, but its pair is free, and so is
-the pair of a cluster registered in the first cycle of a crossing that has
-no second cycle.
+still gives one candidate with its energy, but its pair is free, as is the
+pair of a cluster registered in the first cycle of a crossing that follows
+a crossing of one cycle (see Crossing framing).
 
 The lane reads its road table and position table at ``caloN_position``.
 
