@@ -18,6 +18,7 @@ module register_path #(
   input  [31:0]  hwdata,
   input          hready,
   input          crossing_start,
+  input          previous_start,
   input          framing_error,
   input          plane_error,
   input  [31:0]  mask_read_data,
@@ -80,7 +81,7 @@ module register_path #(
   wire [31:0] table_write_data;
 
   pset_config u_config (
-    .clk(clk_core), .rst_n(core_rst_n), .scan_enable, .crossing_start,
+    .clk(clk_core), .rst_n(core_rst_n), .scan_enable, .crossing_start, .previous_start,
     .request(core_request), .address(core_address), .write(core_write), .write_data(core_write_data),
     .done(core_done), .read_data(core_read_data), .framing_error, .plane_error,
     .lane_enable, .latency, .weight_x, .weight_y, .penalty,
@@ -110,6 +111,7 @@ module handshake_miter (
   input  [31:0] hwdata,
   input         hready,
   input         crossing_start,
+  input         previous_start,
   input         framing_error,
   input         plane_error,
   input  [31:0] mask_read_data,
