@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r16). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r21). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -206,3 +206,21 @@ their figures with it.
      - as r16
      - repairs' routes 406, 367 and 168 markers after iteration 6; antenna rounds 160, 46 and 31 nets (1,022, 516 and 332 diodes), 24 left; their routes 486, 1,042 and 1,558 markers
      - as r16
+   * - r20 framing mends, 4 x 4 clock regions
+     - b061fea RTL, 8562671 flow (ECO off)
+     - every stage to GDS and the hand-off views; no sign-off run (``r21_route.rst``)
+     - +0.930 after the trees; -0.237 at global route; -0.254 on the max-RC SPEF (OpenSTA, ss, func)
+     - 0 after the trees; -0.898 on the max-RC SPEF
+     - +0.107 after the trees
+     - 245 tracks by the congestion report after the trees
+     - 0 router markers after twelve iterations; latest clk_core sink 3.857 ns (max RC)
+     - 
+   * - r21 compact taps and the stem end
+     - b061fea RTL, a275080 flow (ECO off)
+     - GDS from a clean route, hand-off views, whole sign-off run in both modes, design checks (``r21_route.rst``)
+     - +0.905 after the trees; -0.237 at global route; -1.902 at sign-off (ss, func)
+     - 0 after the trees; -80.39 at sign-off
+     - +0.114 after the trees; +0.076 at sign-off (ff)
+     - 242 tracks by the congestion report after the trees
+     - 0 router markers after twelve iterations; DRC and LVS clean; latest clk_core sink 3.457 ns (max RC)
+     - 501,782 at sign-off
