@@ -9,12 +9,12 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is the 30% outline of runs r11 to r16. The
-committed views are those of run r16, the first clean route; the figures
-below are those of run r13, a dirty route, unless marked, since the port
-report and the clock figures have not been redone on r16 (its sign-off
-figures are in the README's table and in ``runs/r16_route.rst``). The block
-is **not signed off**, and the items under `Open items`_ are still to be
+The floorplan described here is the 30% outline of runs r11 to r21. The
+committed views are those of run r21, a clean route of the current RTL
+and clock trees, and its sign-off figures are in the README's table and in
+``runs/r21_route.rst``. The port slacks of the hand-off views and a few
+other figures are still those of run r13, and are marked so. The block is
+**not signed off**, and the items under `Open items`_ are still to be
 closed.
 
 Outline
@@ -28,7 +28,7 @@ the notch and the SRAMs with their halos are taken out. The requirement is
 45%, but three arrangements overflowed global routing there, and at 38% the
 global route still overflowed by about 14,000 tracks after scan and the
 trees (r11). The block therefore starts at 30%, and both the 45%
-requirement and the die-area goal, which this outline misses by 5.3%, stay
+requirement and the die-area goal, which this outline misses by 5.4%, stay
 open and are listed as pending in the sign-off ("Gypsum-PSET design plan",
 section Floorplan).
 
@@ -38,15 +38,15 @@ section Floorplan).
    * - item
      - coordinates
    * - bounding box (the LEF ``SIZE``)
-     - 2167.98 x 1895.84, 4.110 mm2
+     - 2168.90 x 1895.84, 4.112 mm2
    * - L polygon
-     - (0, 0), (0, 1895.84), (1167.94, 1895.84), (1167.94, 1074.40),
-       (2167.98, 1074.40), (2167.98, 0), 3.289 mm2
+     - (0, 0), (0, 1895.84), (1168.86, 1895.84), (1168.86, 1074.40),
+       (2168.90, 1074.40), (2168.90, 0), 3.290 mm2
    * - notch
-     - (1167.94, 1074.40) to (2167.98, 1895.84), 1000.04 x 821.44
+     - (1168.86, 1074.40) to (2168.90, 1895.84), 1000.04 x 821.44
    * - core
-     - (5.52, 5.44) to (2162.46, 1890.40), less the notch grown by the core
-       margin from (1162.42, 1068.96)
+     - (5.52, 5.44) to (2163.38, 1890.40), less the notch grown by the core
+       margin from (1163.34, 1068.96)
    * - obstructions in the database
      - the wells and every routing and cut layer from li1 to met5 over the
        notch
@@ -131,7 +131,7 @@ and last pin centre.
    * - south
      - ``scan_enable``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - met2
-     - x 1412.43 to 2120.83
+     - x 1412.43 to 2121.75
    * - west, x = 0
      - ``calo1_valid``, ``calo1_position[8:0]``, ``calo1_energy[7:0]``
      - met3
@@ -143,8 +143,8 @@ and last pin centre.
    * - notch south, y = 1074.40
      - ``bx_start``, ``strip_valid``, ``strip_plane``, ``strip_hits[127:0]``
      - met2
-     - x 1173.69 to 1532.03
-   * - notch west, x = 1167.94
+     - x 1174.61 to 1532.95
+   * - notch west, x = 1168.86
      - ``strip_hits[255:128]``
      - met3
      - y 1080.18 to 1425.62
@@ -179,16 +179,13 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_. In r13 the spread of
-``clk_core``'s port registers is 0.578 ns at ss, over the 0.5 ns that the
-specification allows (r10: 0.742 ns), on a dirty route; in r16's sign-off
-run it is 0.396 ns at ss, with none of the 388 port registers over. For
-static timing the Liberty model carries the insertion delay of each clock
-pin as its minimum and maximum clock tree path. The tree stage has changed since
-r13: a trunk node over ten loads is copied, and a free leaf driver whose
-port or SRAM registers come early gets a clkbuf_4 ahead of it. r16 routed
-the new stage to its end, and the committed views are r16's; the tree's
-figures in `Routed figures`_ are still r13's.
+those paths. Both figures are in `Routed figures`_. In r21 the spread of
+``clk_core``'s port registers is 0.199 ns at ss, with none of the 387 port
+registers over the 0.5 ns that the specification allows. For static timing
+the Liberty model carries the insertion delay of each clock pin as its
+minimum and maximum clock tree path, from the slow corner's max-RC
+parasitics, and ``make check-clock`` measures the same corner on its own
+extraction with the kit's maximum-RC rules.
 
 Resets
 ------
@@ -356,7 +353,7 @@ handoff-check-broken`` shows each of these checks failing on a copy that is
 wrong on purpose. The LEF and the Liberty model are also committed under
 ``views/``, and every whole sign-off run compares them with the ones just
 rebuilt. ``make handoff-views`` copies a checked pair there. The committed
-pair is r16's.
+pair is r21's.
 
 .. list-table::
    :header-rows: 1
@@ -415,16 +412,15 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-This section has not been redone on r16, whose sign-off figures are in the
-README's table and in ``runs/r16_route.rst``.
-Every figure below comes from run r13 ("r13: the capped pass with the
-trunk's combs kept off the SRAMs"), which took the frozen RTL through the
-flow of commit 952490a to a dirty route capped at eight detailed-route
-iterations, and from its whole
-sign-off run, unless its source says otherwise. "Hand-off" marks figures
-read from the hand-off views, one corner in a session (``make
-port-report``, with the hand-off SDC and each corner's SPEF). Figures that
-rest on the SRAMs' typical-only Liberty views are marked as estimates.
+The figures below come from run r21 (``runs/r21_route.rst``), the RTL of
+commit b061fea through the flow of commit a275080 to a clean route, and
+from its whole sign-off run, unless their source says otherwise. The port
+slacks marked "r13 hand-off" were read from r13's hand-off views, one
+corner in a session (``make port-report``, with the hand-off SDC and each
+corner's SPEF), and have not been redone since; r13 was a dirty route
+capped at eight detailed-route iterations, with the clock trees of that
+time. Figures that rest on the SRAMs' typical-only Liberty views are
+marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -434,56 +430,56 @@ rest on the SRAMs' typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 3.150 ns at ss, 1.779 ns at tt, 1.210 ns at ff
-     - r13 sign-off
+     - 2.838 ns at ss, 1.598 ns at tt, 1.089 ns at ff
+     - r21 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 0.578 ns at ss, 3 of 385 port registers over; 0.314 ns at tt and
-       0.204 ns at ff
-     - r13 sign-off
+     - 0.199 ns at ss, none of 387 port registers over; 0.101 ns at tt and
+       0.074 ns at ff
+     - r21 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 0.987 ns at ss, 0.556 ns at tt, 0.370 ns at ff
-     - r13 sign-off
-   * - insertion delay in the model, rising edge, ss with derates
-     - ``clk_core`` 2.183 to 3.718 ns, ``clk_fabric`` 0.753 to 0.969 ns
-     - hand-off model
-   * - ``clk_core`` arrival at ss, earliest and latest sink, mean (limit
-       3.5 ns at the latest)
-     - 2.503 ns, 3.585 ns, mean 3.166 ns
-     - r13, ``make check-clock``, with the platform's extraction rules
+     - 1.217 ns at ss, 0.671 ns at tt, 0.444 ns at ff
+     - r21 sign-off
+   * - insertion delay in the model, rising edge, ss with derates and max RC
+     - ``clk_core`` 2.281 to 3.349 ns, ``clk_fabric`` 0.957 to 1.214 ns
+     - r21 hand-off model
+   * - ``clk_core`` arrival at ss with max RC, earliest and latest sink,
+       mean (limit 3.5 ns at the latest)
+     - 2.777 ns, 3.457 ns, mean 3.056 ns
+     - r21, ``make check-clock``
    * - clock-pin slew at tt (limit 150 ps)
-     - 134.8 ps
-     - r13 sign-off
+     - 158.37 ps, 8 of 5,033 pins over
+     - r21 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 82.3% of 41,623 um
-     - r13, ``make check-trunk``
+     - 89.5% of 33,857 um
+     - r21, ``make check-trunk``
    * - setup at ss
-     - -0.425 ns in func, 34 of 11,484 endpoints, worst from lane 1's
-       position table into its read-word register (estimate); +0.131 ns in
-       shift
-     - r13 sign-off
+     - -1.902 ns in func, 105 of 11,517 endpoints, 97 of them behind one
+       detoured net in lane 0's window logic (estimate); -0.076 ns in
+       shift on one fabric read-data register
+     - r21 sign-off
    * - hold
-     - +0.433 ns at ss, +0.169 ns at tt, +0.066 ns at ff
-     - r13 sign-off
+     - +0.462 ns at ss, +0.176 ns at tt, +0.076 ns at ff
+     - r21 sign-off
    * - worst input setup slack at ss
      - strip +3.458 ns, calorimeter +2.916 ns, AHB-Lite +8.108 ns,
        ``scan_in`` +0.906 ns
-     - hand-off
+     - r13 hand-off
    * - worst output setup slack at ss
      - candidates +4.786 ns, AHB-Lite +8.499 ns, ``scan_out`` +2.411 ns
-     - hand-off
+     - r13 hand-off
    * - worst input hold slack at ff
      - strip +0.177 ns, calorimeter +0.205 ns, AHB-Lite +0.169 ns,
        ``scan_in`` +0.157 ns
-     - hand-off
+     - r13 hand-off
    * - worst output hold slack at ff
      - candidates +0.210 ns, AHB-Lite +0.267 ns, ``scan_out`` +0.262 ns
-     - hand-off
+     - r13 hand-off
    * - power, workload at tt
-     - 134.8 mW (estimate)
-     - r13 sign-off
+     - 135.3 mW (estimate)
+     - r21 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
      - 0.072%, 1.29 mV (estimate)
-     - r13 sign-off
+     - r21 sign-off
    * - cells, flops
      - 62,621 routed cells, 5,033 flops
      - r13
@@ -501,23 +497,23 @@ Open items
    * - item
      - figure and state
    * - antennas
-     - 154 nets over the antenna ratio (r16); DRC (236 KLayout rules) and
-       LVS are clean and the detailed route ended with no marker (r16)
+     - 189 nets over the antenna ratio (r21); DRC (236 KLayout rules) and
+       LVS are clean and the detailed route ended with no marker (r21)
    * - setup inside the block
-     - -0.436 ns at ss in func on 7 endpoints, and -0.281 ns at ss in shift
-       on one (r16, estimate); hold passes at ss, tt and ff
+     - -1.902 ns at ss in func on 105 endpoints, and -0.076 ns at ss in
+       shift on one (r21, estimate); hold passes at ss, tt and ff
    * - clock trees
-     - clock-pin slew 153.08 ps at tt against 150 ps (7 pins), trunk on met4
-       and met5 88.0% against 95% (r16); the insertion delay (3.415 ns
-       against 3.5 ns) and the port-register skew (0.396 ns against 0.5 ns)
-       pass (r16)
+     - clock-pin slew 158.37 ps at tt against 150 ps (8 pins), trunk on met4
+       and met5 89.5% against 95% (r21); the insertion delay (3.457 ns
+       against 3.5 ns at ss with max RC) and the port-register skew
+       (0.199 ns against 0.5 ns) pass (r21)
    * - slew and capacitance
-     - 3,685 pins over 0.9 ns and 119 over their capacitance limit at ss
-       (r16); the routed ECO that would repair them and the four items
-       above has not yet ended a run (``runs/r18_eco.rst``)
+     - 3,349 pins over 0.9 ns and 118 over their capacitance limit at ss
+       (r21); the routed ECO that would repair them and the four items
+       above has not yet ended a run (``runs/r19_eco.rst``)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
-       box of 4.110 mm2 against the goal of 3.903 mm2
+       box of 4.112 mm2 against the goal of 3.903 mm2
    * - link receiver in the notch
      - OpenROAD's ``place_macro`` and ``check_placement`` use the bounding
        box, so the link receiver is placed with ``-allow_overlap`` and
@@ -528,7 +524,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.072% with every met5 strap as a source (r16, estimate). The bump or
+     - 0.072% with every met5 strap as a source (r21, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies

@@ -465,7 +465,8 @@ Below 30% the overflow hardly falls at 0.68, since what is left sits at
 SRAM faces and pins. The other points were not run at 0.55. The flow therefore starts at 30%. This is a trial figure, since
 the block has not yet routed cleanly there, and both the utilization and
 the die area stay open in ``signoff/pending``. With the RTL of commit
-818909b that gives the figures below.
+b061fea that gives the die below (r21); the core figure is that of commit
+818909b, whose outline was 0.92 um narrower.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,7 @@ the die area stay open in ``signoff/pending``. With the RTL of commit
    * - item
      - value
    * - die, L polygon
-     - 2167.98 x 1895.84 um bounding box (4.110 mm2), L 3.289 mm2
+     - 2168.90 x 1895.84 um bounding box (4.112 mm2), L 3.290 mm2
    * - notch
      - 1000.04 x 821.44 um
    * - core, L polygon inside the margins

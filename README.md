@@ -8,9 +8,9 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r16_routed.png)
+![pset after routing](runs/r21_routed.png)
 
-Run r16 after routing: an L outline with the link receiver's notch (empty)
+Run r21 after routing: an L outline with the link receiver's notch (empty)
 in the north-east, both lanes' tables stacked on the west side with the
 lane logic in the column beside them, the four delay-line SRAMs in the
 south-east arm and the finders' band under the notch. The route is clean:
@@ -18,118 +18,121 @@ the detailed router ended with no marker, and sign-off's DRC and LVS pass.
 
 ## Targets and results
 
-Figures come from run r16 unless a row says otherwise: the RTL of commit
-818909b, which is frozen, through the flow of commit 0293838 on the 30%
-outline (`make route NUM_CORES=14`), with the routed ECO off (`PSET_ECO=off`,
-now the default, passes the routed database on unchanged, since the ECO's
-own detailed route failed on this route), and the whole
-sign-off run on its database and GDS (`signoff run signoff/pset.toml -j 12
---record`) with `make -k design-checks CHAINS_EXPECTED=1` (record:
-`runs/r16_route.rst`). The block is **not signed off**. The whole run
-ended in SIGNOFF FAIL (22 passed; failed: routing, drc, lvs; open: antenna,
-slack, clocks, electrical, goals): routing, DRC and LVS passed, and failed
-only because the pending list (`signoff/pending`) still held rows for them,
-which are now removed. The five open checks stay under their rows, as do
-the project's own misses.
+Figures come from run r21 unless a row says otherwise: the RTL of commit
+b061fea through the flow of commit a275080 on the 30% outline (`make place
+NUM_CORES=10`, then `make route NUM_CORES=11`), with the routed ECO off
+(`PSET_ECO=off`, the default, passes the routed database on unchanged; its
+stages last ran in r19, on r16's route with the scripts of commits 015fe2a
+and 91aa364, and run on any route with `PSET_ECO=on`), the hand-off views rebuilt from it (`make handoff-views`), the
+whole sign-off run on its database and GDS (`signoff run signoff/pset.toml
+-j 11 --record`) and `make -k design-checks CHAINS_EXPECTED=1` (record:
+`runs/r21_route.rst`). The block is **not signed off**. The whole run ended
+in SIGNOFF OPEN: 25 checks passed, and antenna, slack, clocks, electrical
+and goals are open, each listed in `signoff/pending`, as are the project's
+own misses.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -0.436 ns at sign-off, 7 of 11,465 endpoints, worst from lane 1's position table into its read-word register (miss; estimate, the SRAMs' views are typical only; r13 -0.425 ns, 34 endpoints); +1.146 ns after the trees; -0.369 ns at global route | r16 |
-| scan shift, setup at ss | 40 ns, slack >= 0 | -0.281 ns on one endpoint, a fabric read-data register from the core address register (miss; r13 +0.131 ns) | r16 |
-| hold at ss, tt and ff | >= 0 | +0.506, +0.200 and +0.088 ns | r16 |
-| recovery and removal at ss | >= 0 | +4.176 and +0.351 ns | r16 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r16, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r16, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r16, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.10% | r16, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20 | r16, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 3 of 3: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:143` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period), `pset_cdc_handshake.sv:152` by `mutants/abandoned` | r16, `make check-mutants` |
-| timing exceptions match their reasons | each one | all ten, in both modes; shift's reset bound reaches 3 antenna diodes on the reset net, which the check counts as such since r16 | r16, `make check-exceptions` |
-| cells | about 35,000 (locked size 70,000) | 55,637 synthesized, 54,336 at sign-off without buffers and ties | r16 |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | -1.902 ns at sign-off, 105 of 11,517 endpoints, 97 of them behind one detoured net in lane 0's window logic (miss; estimate, the SRAMs' views are typical only; r16 -0.436 ns); +0.905 ns after the trees; -0.237 ns at global route | r21 |
+| scan shift, setup at ss | 40 ns, slack >= 0 | -0.076 ns on one endpoint, a fabric read-data register from the core address register (miss; r16 -0.281 ns) | r21 |
+| hold at ss, tt and ff | >= 0 | +0.462, +0.176 and +0.076 ns | r21 |
+| recovery and removal at ss | >= 0 | +5.097 and +0.285 ns | r21 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r21, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r21, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r21, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.11% | r21, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | r21, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 2 of 2: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:146` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period); the `abandoned` proof of `pset_cdc_handshake.sv:155` also holds | r21, `make check-mutants` |
+| timing exceptions match their reasons | each one | all ten, in both modes | r21, `make check-exceptions` |
+| cells | about 35,000 (locked size 70,000) | 55,788 synthesized | r21 |
 | starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r13, project check |
-| die area (bounding box) | <= 3.903 mm2 | 4.110 mm2, 2167.98 x 1895.84 um (miss, listed as pending) | r16, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r16, `make check-scan` |
-| clock insertion delay, ss | <= 3.5 ns | 3.415 ns at the latest sink (r13 3.585 ns, r10 4.111 ns) | r16, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | 153.08 ps, 7 of 5,033 pins over (miss; r13 134.8 ps) | r16, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | 0.396 ns, 0 of 388 port registers over (r13 0.578 ns) | r16, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 88.0% of 36.5 mm (miss; r13 82.3%); 14 signal or leaf nets with wire above met4 (r13 3) | r16, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 258 tracks by the router's congestion report after the trees, 2,634 in its total (miss; cleared by the detailed router) | r16 |
-| detailed-route markers | 0 | 0 after 34 iterations (r15 5 after 60, r13 782 capped at eight) | r16 |
-| static IR drop per rail | <= 3% | 0.072% at 135.0 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r16, `signoff` ir |
-| slew and capacitance | 0.9 ns, library limits | 3,685 and 119 pins over at ss, worst the lower-left delay SRAM's address pins at 4.036 ns (miss; no routed ECO; r13 804 and 84) | r16, `signoff` electrical |
-| DRC, LVS, antennas | clean | DRC clean (236 KLayout rules), LVS clean (198,139 instances, 68,153 nets), 154 antenna nets (miss; no routed ECO) | r16 |
-| no control output unknown after reset (four-state) | none | none | r16, `make check-reset` |
+| die area (bounding box) | <= 3.903 mm2 | 4.112 mm2, 2168.90 x 1895.84 um (miss, listed as pending) | r21, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r21, `make check-scan` |
+| clock insertion delay, ss with max RC | <= 3.5 ns | 3.457 ns at the latest sink (r20 3.857 ns, r16 3.554 ns in its slow-corner model) | r21, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 158.37 ps, 8 of 5,033 pins over (miss; r16 153.08 ps) | r21, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.199 ns, 0 of 387 port registers over (r16 0.396 ns) | r21, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 89.5% of 33.9 mm (miss; r16 88.0%); 11 signal or leaf nets with wire above met4 | r21, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 242 tracks by the router's congestion report after the trees (miss; cleared by the detailed router) | r21 |
+| detailed-route markers | 0 | 0 after twelve iterations (r16 0 after 34) | r21 |
+| static IR drop per rail | <= 3% | 0.072% at 135.3 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r21, `signoff` ir |
+| slew and capacitance | 0.9 ns, library limits | 3,349 and 118 pins over at ss, worst behind the same detoured net at 3.715 ns (miss; no routed ECO; r16 3,685 and 119) | r21, `signoff` electrical |
+| DRC, LVS, antennas | clean | DRC clean (236 KLayout rules), LVS clean (198,157 instances, 68,280 nets), 189 antenna nets (miss; no routed ECO) | r21 |
+| no control output unknown after reset (four-state) | none | none | r21, `make check-reset` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`, R1 to R38, with R28 open), the full RTL, frozen at commit
-818909b, the reference model and the self-checking testbench with its
-twelve runs, the constraints of both modes and the check of their
-exceptions, the flow from synthesis to GDS with a clean detailed route,
-DRC and LVS (r16), the designed clock trees (insertion delay,
-port-register skew and hold pass), the hand-off views (`make handoff`, with the LEF
-abstract and the slow-corner model committed in `views/`, rebuilt from
-r16), the integration notes (`doc/integration.rst`), the proofs of the
-three surviving mutants (`make check-mutants`), and CI.
+table (`doc/design_review.rst`, R1 to R38, with R28 open), the full RTL
+(commit b061fea, which mends crossings of one cycle and register writes
+under a stuck `bx_start`), the reference model and the self-checking
+testbench with twelve runs of fifteen scenarios, the constraints of both
+modes and the check of their exceptions, the flow from synthesis to GDS
+with a clean detailed route, DRC and LVS (r21), the designed clock trees
+(insertion delay at the slow corner with max RC, port-register skew and
+hold pass), the hand-off views (`make handoff`, with the LEF abstract of
+the L and the slow-corner model committed in `views/`, rebuilt from r21),
+the integration notes (`doc/integration.rst`), the proofs of the surviving
+mutants (`make check-mutants`), and CI.
 
 Open: closure. The requirement of a 45% starting utilization does not
 route with this netlist: three arrangements failed there at global route
 right after placement, and at 38% the global route still overflowed by
 about 14,000 tracks after scan and the trees (r11). The flow therefore
-starts at 30%, and both the utilization and the die area, 5.3% over its
+starts at 30%, and both the utilization and the die area, 5.4% over its
 goal, are listed as pending. The RTL change in the lanes that the
 fallback allows has not been made.
 
-r16 is the first clean route: the trunk nets that find no comb track now
-keep met5 only on strap-gap rows, and the die's edges bound the first and
-last gaps, which removed r15's last markers (0293838). Its whole sign-off
-run leaves five checks open, each listed in `signoff/pending`: 154 antenna
-nets, setup at ss (-0.436 ns in func, -0.281 ns in shift), 3,685 pins over
-the slew limit and 119 over their capacitance limit, the clock-pin slew
-at tt (153 ps against 150), and the die area. The routed ECO would
-repair the first four on extracted parasitics, but it has not yet ended a
-run, so it stays off by default (`PSET_ECO=off`) and every figure above
-is r16's. r17 (`runs/r17_eco.rst`) made the repair's detailed route end
-clean by setting the cells next to each changed cell free for
-legalization. r18 (`runs/r18_eco.rst`) split the ECO into two stages, the
-repair (`make repair`, which saves `5_3_repaired.odb`) and the antenna
-rounds with the fill (`make eco`), and ran both on r17's route. Its first
-repair left setup at ss at -1.711 ns on the extraction after its route
-(from -0.433 ns): with no parasitics source set, the resizer had
-estimated every net that it changed by wire load models. The repair now
-estimates the changed nets from placement and keeps the extracted
-parasitics on the others; on its own estimate it then leaves setup at
-+0.110 ns. r19 (`runs/r19_eco.rst`) caps the repair's route and the first two antenna
-rounds' routes at seven iterations, since each later route goes on from
-their wires, and found why the repaired routes lost timing: the
-incremental global route sent rerouted nets on long detours over met1
-and met2 (one net from 0.323 to 0.696 pF). Rerouted nets now keep their
-guides from the routing stage, with the new route's added where a pin
-moved out of them. With that, the repair's route left setup at ss in func
-at +0.032 ns on OpenROAD's extraction, and the whole ECO, run for the
-first time, +0.053 ns, with hold at +0.094 ns and antenna nets down from
-160 to 24 over its three rounds; no round stopped with DRT-0206, since the
-trunk nets are drawn again before each round's route. Its last route,
-meant to run to its end, stopped after iteration 6 with 1,558 markers,
-because the detailed router keeps the end iteration of the call before;
-the route now names it each time, and the ECO stays off until a run ends
-clean. Slew stays a miss (1,655 pins on that extraction), the worst
-behind long-wire buffers that the repair inserted on new nets, which now
-take the guides of the net they were split from (not yet run). No
-sign-off run was made on an ECO result. Of the project's own
-checks, the clock insertion delay passes (3.415 ns at the latest sink). The trunk's met4/met5 share stays a miss
-(88.0%). r17 found where its wire leaves those layers: 1,104 um of met2
-along the die's west edge, where the western nodes' met4 legs meet the
-edge's power straps, and most of the rest in pin access and in legs
-through the channels between the tables.
+r21 lays out the mended RTL with a new clock tree. The tree has 4 x 4
+regions and four trunk inverters to every tap instead of six, taps that
+serve leaf drivers within 300 um, a leg inverter for each input of a
+quarter and a buffer at the stem's end (`flow/README.md`, Clock trees).
+The clock insertion delay, which the check now measures with the kit's
+maximum-RC extraction as sign-off's slow corner does, passes at 3.457 ns
+(r16's tree: 3.554 ns in its slow-corner model). r20, the same flow with
+the 4 x 4 regions alone, gave 3.857 ns, behind taps whose groups
+straddled a lane's tables. The whole sign-off run on r21 leaves five checks
+open, each listed in `signoff/pending`: 189 antenna nets, setup at ss
+(-1.902 ns in func, -0.076 ns in shift), 3,349 pins over the slew limit
+and 118 over their capacitance limit, the clock-pin slew at tt (158 ps
+against 150), and the die area. The setup and slew misses are mostly one
+net of lane 0's window logic that the detailed route drew round its
+antenna diodes (0.470 pF); r20 routed the same net over 308 um and left
+setup at -0.254 ns on its max-RC SPEF (OpenSTA, no sign-off run).
+
+The routed ECO (`make repair`, `make eco`) would repair the antenna,
+setup and electrical misses on extracted parasitics, but it has not ended
+a run clean and stays off (`PSET_ECO=off`). Its last run, r19
+(`runs/r19_eco.rst`, scripts of commits 015fe2a and 91aa364), worked on r16's route and
+left setup at ss at +0.053 ns on OpenROAD's extraction and 24 antenna
+nets, but its last route stopped after iteration 6 with 1,558 markers,
+since the detailed router keeps the end iteration of the call before. The
+route now names it each time; that has not run yet. The trunk's
+met4/met5 share stays a miss (89.5%).
 
 Also open: release 1.0, which waits for closure's final whole run. The
 reviews of the floorplan (R17 to R25), of the clock entry (R26, R27) and
 of the 30% outline (R28 to R38; R28, the lower delay SRAMs' write data
 route, stays open) are in `doc/design_review.rst`. Earlier records:
 `runs/r13_routed_pass.rst` (the last capped pass), `runs/r14_route_trial.rst`,
-`runs/r15_route.rst`.
+`runs/r15_route.rst`, `runs/r16_route.rst` (the first clean route) and the
+ECO trials `runs/r17_eco.rst` to `runs/r19_eco.rst`.
+
+Known weaknesses of the testbench and the design, not mended:
+
+- A calorimeter cluster registered in the first cycle of a crossing that
+  follows a crossing of one cycle is paired with the list of the crossing
+  before, because the list load comes one edge late. The interface leaves
+  its pair free, but the reference model checks that pair exactly and
+  leaves the pair of the one-cycle crossing's own cluster free instead, so
+  no bench run puts a cluster in that cycle.
+- The model never lets a register write land in a crossing's second cycle,
+  which the interface allows after two `bx_start` cycles in a row. No run
+  makes such a write.
+- The model reports a cluster registered in a cycle of no crossing as a
+  bench error, where the interface gives it a candidate with a free pair.
+  No run registers one.
+- A register access under regular framing takes eight `clk_fabric` cycles
+  at worst, exactly the interface's bound.
 
 ## Tools
 

@@ -78,7 +78,7 @@ Each target passes only if its check exits non-zero and reports every expected f
 
 ## Mutant proofs
 
-The mutant check of `signoff` leaves three mutants standing that no bench run can catch, so we prove each one equivalent to the RTL instead. For every proof, `mutate.py` writes a copy of the mutated module from the committed RTL with its one line changed, `model.tcl` joins the RTL and the copy in a miter with Yosys, and `prove.py` runs ABC on the miter's AIGER model. Everything is written to `build/checks/mutants/`, and no mutated RTL is kept in the repository.
+The mutant check of `signoff` leaves mutants standing that no bench run can catch, so we prove each one equivalent to the RTL instead. On the current RTL its draw leaves the first two below; the third, `abandoned`, stood in earlier draws and its proof is kept. For every proof, `mutate.py` writes a copy of the mutated module from the committed RTL with its one line changed, `model.tcl` joins the RTL and the copy in a miter with Yosys, and `prove.py` runs ABC on the miter's AIGER model. Everything is written to `build/checks/mutants/`, and no mutated RTL is kept in the repository.
 
 | make target | script | input (make variable, default) | passes when |
 |---|---|---|---|
@@ -89,16 +89,16 @@ A proof passes only on ABC's proof of the property (`PASS` line). A counterexamp
 | item | mutant | units in the miter, compared at | ABC commands | assumption |
 |---|---|---|---|---|
 | `mutants/unkept_score` | `rtl/pset_lane_score.sv:175`, bit 9 of the all-ones score of an unkept pair inverted (pair 2,3 of `u_lane1`, 0xFDFF) | `pset_lane_score` and `pset_lane_select` of one lane, at `cand_valid` and `cand_word` | `scorr; dc2; int` | none |
-| `mutants/seen_low` | `rtl/pset_cdc_handshake.sv:143`, `seen_low` stuck at 1 in `core_request` | `pset_ahb_slave`, `pset_cdc_handshake`, `pset_config` and `pset_reset_sync`, at the AHB outputs and every output of `pset_config` that leaves the path | `dprove` | a rising `clk_core` edge in every `clk_fabric` period |
-| `mutants/abandoned` | `rtl/pset_cdc_handshake.sv:152`, `abandoned` stuck at 0 in `core_write` | the same units and outputs as `mutants/seen_low` | `dprove` | none |
+| `mutants/seen_low` | `rtl/pset_cdc_handshake.sv:146`, `seen_low` stuck at 1 in `core_request` | `pset_ahb_slave`, `pset_cdc_handshake`, `pset_config` and `pset_reset_sync`, at the AHB outputs and every output of `pset_config` that leaves the path | `dprove` | a rising `clk_core` edge in every `clk_fabric` period |
+| `mutants/abandoned` | `rtl/pset_cdc_handshake.sv:155`, `abandoned` stuck at 0 in `core_write` | the same units and outputs as `mutants/seen_low` | `dprove` | none |
 
 The reasons are short. A kept pair scores at most 2 x 15 x 2047 + 255 = 61665, below the mutated 0xFDFF (65023), so an unkept pair still loses to every kept one, and with no pair kept (`found` low) the candidate word does not depend on the winner. After a core reset a stale request is held off by `core_down_core_sync` until the fabric clears the flag, which it does only after its request has been low, so `seen_low` is already set when the next request arrives. `abandoned` rises only while an access is pending, when `core_request` is low and `table_load` is off, and a pending register write finishes before it can rise.
 
-Both copies start with every flop at zero and both resets asserted for the first three solver steps. From then on every input is free and shared by the two copies, including the reset pins, `scan_enable` and `test_mode`. The score miter has one clock that toggles on every solver step, and all inputs of the score unit are free (valid flag, centres, kept flags, expected centres, energy, weights and penalty). The handshake miter leaves `clk_core` and `clk_fabric` free and independent, together with every AHB input. The proofs cover only the units listed. The rest of the design is left as free inputs, which are `crossing_start`, `framing_error`, `plane_error`, `mask_read_data` and both table read words at the configuration block, and the score unit's inputs in the lane. Free inputs stand for anything the rest of the design can drive, because the compared outputs are equal up to the first difference.
+Both copies start with every flop at zero and both resets asserted for the first three solver steps. From then on every input is free and shared by the two copies, including the reset pins, `scan_enable` and `test_mode`. The score miter has one clock that toggles on every solver step, and all inputs of the score unit are free (valid flag, centres, kept flags, expected centres, energy, weights and penalty). The handshake miter leaves `clk_core` and `clk_fabric` free and independent, together with every AHB input. The proofs cover only the units listed. The rest of the design is left as free inputs, which are `crossing_start`, `previous_start`, `framing_error`, `plane_error`, `mask_read_data` and both table read words at the configuration block, and the score unit's inputs in the lane. Free inputs stand for anything the rest of the design can drive, because the compared outputs are equal up to the first difference.
 
 The `seen_low` proof rests on a written assumption, that every `clk_fabric` period contains a rising `clk_core` edge (both may fall on the same solver step). The specified clocks meet it, since the 12.475 ns period of `clk_core` is shorter than the 20 ns of `clk_fabric`. Without it the mutant does change an output (`mutants/seen_low_free_clocks` below). A core clock slower than the fabric clock can miss the low phase of the request after a core reset, and the mutant then performs a request that the RTL holds off. Any mode that runs `clk_core` slower than `clk_fabric` voids this proof.
 
-Note that no bench run ever drives `abandoned` to 1. It needs a fabric reset that drops the request while a table access is in flight, and none of the twelve runs does that, so the abandoned-access path is covered by the `abandoned` proof alone and not by simulation.
+Note that no bench run ever drives `abandoned` to 1. It needs a fabric reset that drops the request while a table access is in flight, and none of the twelve bench runs (fifteen scenarios) does that, so the abandoned-access path is covered by the `abandoned` proof alone and not by simulation.
 
 `make check-mutants-broken` runs the same set-ups on mutants that do change an output. Each target passes only if its item ends in `FAIL`, which means ABC found a trace where the outputs differ. An `UNDECIDED` or `ERROR` line fails it too.
 
@@ -109,16 +109,16 @@ Note that no bench run ever drives `abandoned` to 1. It needs a fabric reset tha
 | `mutant-seen-low-free-clocks` | the `seen_low` mutant itself, without the clock assumption | `mutants/seen_low_free_clocks` |
 | `mutant-abandoned-broken` | `abandoned` inverted in `core_write` | `mutants/abandoned_inverted` |
 
-Every proof runs on one thread, and `make -j2` runs two at a time. Measured on the committed RTL:
+Every proof runs on one thread, and `make -j2` runs two at a time. Measured on the RTL of b061fea, beside a sign-off run:
 
 | item | result | time |
 |---|---|---|
-| `mutants/unkept_score` | proved | 27 s |
-| `mutants/seen_low` | proved | 36 s |
-| `mutants/abandoned` | proved | 25 s |
-| `mutants/unkept_score_bit15` | differs at solver step 15 | 17 s |
-| `mutants/seen_low_stuck_0` | differs at solver step 20 | 24 s |
-| `mutants/seen_low_free_clocks` | differs at solver step 19 | 41 s |
-| `mutants/abandoned_inverted` | differs at solver step 19 | 48 s |
+| `mutants/unkept_score` | proved | 32 s |
+| `mutants/seen_low` | proved | 35 s |
+| `mutants/abandoned` | proved | 36 s |
+| `mutants/unkept_score_bit15` | differs at solver step 15 | 21 s |
+| `mutants/seen_low_stuck_0` | differs at solver step 19 | 26 s |
+| `mutants/seen_low_free_clocks` | differs at solver step 19 | 40 s |
+| `mutants/abandoned_inverted` | differs at solver step 20 | 56 s |
 
 `make check-mutants` takes about 90 s on its own and 50 s with `-j2`, and `make check-mutants-broken` about 130 s and 75 s.

@@ -24,12 +24,12 @@ Before synthesis the Makefile writes run-time copies of the SRAM views into `bui
 
 ## Floorplan
 
-The die is an L polygon, with the link receiver's notch in the north-east corner. The outline is sized from the synthesised cell area, so that cells take a set share (`util_target`) of the core that is left once the notch and the SRAMs with their 10 um halos are taken out. The requirement is 45%, which does not route (r07, r11). At 38% the global route still overflowed by about 14,000 tracks after the trees, so the flow starts at 30% (r11), and the project check lists the miss as pending. The bounding box is then 5.3% over the die-area goal, which `signoff/pending` also lists. The column height follows from the four lane tables stacked on the west edge with their channels, the notch height from the delay SRAMs and the finders' band in the south-east arm, and the width from the area. With the frozen RTL that gives these figures.
+The die is an L polygon, with the link receiver's notch in the north-east corner. The outline is sized from the synthesised cell area, so that cells take a set share (`util_target`) of the core that is left once the notch and the SRAMs with their 10 um halos are taken out. The requirement is 45%, which does not route (r07, r11). At 38% the global route still overflowed by about 14,000 tracks after the trees, so the flow starts at 30% (r11), and the project check lists the miss as pending. The bounding box is then 5.4% over the die-area goal, which `signoff/pending` also lists. The column height follows from the four lane tables stacked on the west edge with their channels, the notch height from the delay SRAMs and the finders' band in the south-east arm, and the width from the area. The die and notch rows below are r21's; the other rows were read on r16's netlist, whose cell area was within 0.1% of r21's.
 
 | item | value |
 |---|---|
-| die | 2167.98 x 1895.84 um (4.110 mm2), L area 3.289 mm2 |
-| notch | 1000.04 x 821.44 um, inner corner at (1167.94, 1074.40) |
+| die | 2168.90 x 1895.84 um (4.112 mm2, r21), L area 3.290 mm2 |
+| notch | 1000.04 x 821.44 um, inner corner at (1168.86, 1074.40) |
 | SRAMs with halos | 2.062 mm2 |
 | area left for cells | 1.182 mm2 |
 | utilization at the floorplan | 30.0% |
