@@ -158,7 +158,9 @@ minutes on 4 threads (42 minutes for commit d7eb8f1, with a repair run on
 10 threads sharing the machine), and CI's own run of d7eb8f1 took 32
 minutes. Side by side they took 22 minutes on 3 threads for commit
 77c6b55 with the same repair run beside them, against a goal of about 20.
-Most of the function part is sign-off's Verilator build of the bench.
+With the bench's fifteen scenarios, a clean clone of commit 25e10ba took
+24 minutes on 4 threads. Most of the function part is sign-off's
+Verilator build of the bench and its mutant runs.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair), `make eco` (its antenna rounds and fill), `make gds`,
 `make handoff`, `make port-report`, `make signoff` (every stage, the hand-off views, the whole
