@@ -105,7 +105,10 @@ $(OUT)/synth.stamp: $(SRAM_VIEWS) FORCE
 $(SYNTH_DB) $(SYNTH_NETLIST) &: $(OUT)/synth.stamp
 	@mkdir -p $(LOGS) $(OUT)/synth
 	$(ORFS) clean_synth
-	$(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
+	@# One job: the flow's rule for 1_2_yosys.v and 1_2_yosys.sdc is not a
+	@# grouped target, so under a parallel make both run Yosys at once and
+	@# write the same memory report (mem.json) over each other.
+	$(ORFS) -j1 synth 2>&1 | tee $(LOGS)/synth.log
 	cp $(SYNTH_NETLIST) $(OUT)/synth/1_synth.v
 	cp $(ORFS_WORK)/reports/sky130hd/pset/base/synth_stat.txt $(OUT)/synth/
 	@touch $(SYNTH_DB) $(SYNTH_NETLIST)
