@@ -159,9 +159,10 @@ earlier. Crossings are counted from 1 after each core reset.
 A cycle with ``bx_start`` high is the first cycle of its crossing only, so a
 crossing followed at once by another has no second cycle, and its Y plane
 reads as having no hits. The pair in the candidate of a calorimeter cluster
-registered in a cycle with ``bx_start`` high right after another is free. A cycle that belongs to no crossing comes before
-the first ``bx_start`` after a core reset or in a pause in ``bx_start``. A
-map in such a cycle is not stored, and sets ``PLANE`` if it is an X map.
+registered in a cycle with ``bx_start`` high right after another is free.
+A cycle that belongs to no crossing comes before the first ``bx_start``
+after a core reset or in a pause in ``bx_start``. A map in such a cycle is
+not stored, and sets ``PLANE`` if it is an X map.
 
 The status bit ``FRAMING`` is set when, after the first ``bx_start`` since
 reset, ``bx_start`` is high or low in two cycles in a row. The status bit
