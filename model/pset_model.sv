@@ -229,6 +229,12 @@ package pset_model_pkg;
     return (a > b) ? a - b : b - a;
   endfunction
 
+  // A free pair leaves the found bit, both centres and the score open, so we still check the
+  // valid, the energy and that a word without a pair has centres of 0 and a score of 31.
+  function automatic bit fits_free_pair(logic [31:0] word, logic [31:0] expected);
+    return word[30:23] == expected[30:23] && (word[31] || word[22:0] == {9'd0, 9'd0, 5'd31});
+  endfunction
+
   function automatic string describe_word(logic [31:0] word);
     return $sformatf("%08h (found %0d energy %0d x %0d y %0d score %0d)", word, word[31], word[30:23],
                      word[22:14], word[13:5], word[4:0]);
@@ -316,7 +322,7 @@ package pset_model_pkg;
     int start_edge;
     logic [255:0] x_hits;
     logic [255:0] y_hits;
-    bit single;
+    bit after_start;
     bit cached;
     logic [511:0] cache_mask;
     logic [127:0] cache_list;
@@ -379,12 +385,14 @@ package pset_model_pkg;
     pset_choice choices[$];
 
     int candidates_checked;
+    int free_pairs_checked;
     int ambiguous_checks;
 
     function new(int kept_clusters);
       kept = kept_clusters;
       current_edge = 0;
       candidates_checked = 0;
+      free_pairs_checked = 0;
       ambiguous_checks = 0;
       for (int b = 0; b < 2; b++) status[b] = new;
       core_reset(0);
@@ -436,13 +444,11 @@ package pset_model_pkg;
 
       if (framed && bx == last_bx) set_status(0, e);
       if (bx) framed = 1;
-      last_bx = bx;
 
       // A crossing followed at once by the next one has no second cycle, and its Y plane stays empty
       if (bx) begin
-        if (phase == 0) crossings[crossing_count].single = 1;
         c = new;
-        c.single = 0;
+        c.after_start = last_bx;
         crossing_count++;
         c.start_edge = e;
         c.x_hits = '0;
@@ -456,6 +462,7 @@ package pset_model_pkg;
       end else begin
         phase = 2;
       end
+      last_bx = bx;
 
       if (strip_valid) begin
         if (phase == 0) begin
@@ -649,23 +656,30 @@ package pset_model_pkg;
       return c.cache_list;
     endfunction
 
+    // The pair is free for a cluster in a bx_start cycle right after another, whose list load
+    // comes one edge late
+    function bit free_pair(pset_cluster cluster);
+      return crossings[cluster.crossing].after_start && cluster.pin_edge == crossings[cluster.crossing].start_edge;
+    endfunction
+
     // Expected output for one cluster under the current assignment
     function string predict(int lane, pset_cluster cluster, int read_edge, output bit valid, output logic [31:0] word,
                             output bit partial);
       settings_t now;
       settings_t earlier;
-      int start;
       int j;
       logic [31:0] road;
       logic [31:0] position;
       logic [127:0] list;
-      start = crossings[cluster.crossing].start_edge;
-      // A cluster in the only cycle of a crossing gives its energy, but its pair is free
-      partial = crossings[cluster.crossing].single && cluster.pin_edge == start;
-      now = settings_at(start);
+      partial = free_pair(cluster);
+      now = settings_at(crossings[cluster.crossing].start_edge);
       valid = now.control[lane];
       word = '0;
       if (!valid) return "";
+      if (partial) begin
+        word = {1'b0, cluster.energy, 9'd0, 9'd0, 5'd31};
+        return "";
+      end
       earlier = settings_at(latency_edge(cluster.crossing));
       j = cluster.crossing - int'(earlier.latency);
       if (j >= 1) begin
@@ -775,7 +789,7 @@ package pset_model_pkg;
       pset_write w;
       int key;
       int read_edge;
-      int start;
+      int paired;
       int points[$];
       int total;
       int matched;
@@ -798,26 +812,30 @@ package pset_model_pkg;
       if (cluster.crossing < 1) return "bench registered a cluster outside a crossing";
       candidates_checked++;
       read_edge = out_edge - 8;
-      start = crossings[cluster.crossing].start_edge;
 
       // Writes that may or may not have taken effect at the edges this cluster depends on
       choices.delete();
       assignment.delete();
-      points.push_back(start);
-      points.push_back(latency_edge(cluster.crossing));
-      gather_settings(points);
-      total = combinations();
-      for (int index = 0; index < total; index++) begin
-        settings_t earlier;
-        if (!load_combination(index)) continue;
-        earlier = settings_at(latency_edge(cluster.crossing));
-        if (cluster.crossing - int'(earlier.latency) >= 1)
-          points.push_back(crossings[cluster.crossing - int'(earlier.latency)].start_edge);
+      points.push_back(crossings[cluster.crossing].start_edge);
+      if (free_pair(cluster)) begin
+        free_pairs_checked++;
+        gather_settings(points);
+      end else begin
+        points.push_back(latency_edge(cluster.crossing));
+        gather_settings(points);
+        total = combinations();
+        for (int index = 0; index < total; index++) begin
+          settings_t earlier;
+          if (!load_combination(index)) continue;
+          earlier = settings_at(latency_edge(cluster.crossing));
+          paired = cluster.crossing - int'(earlier.latency);
+          if (paired >= 1) points.push_back(crossings[paired].start_edge);
+        end
+        choices.delete();
+        gather_settings(points);
+        gather_table(table_key(2 * lane, int'(cluster.position)), read_edge);
+        gather_table(table_key(2 * lane + 1, int'(cluster.position)), read_edge);
       end
-      choices.delete();
-      gather_settings(points);
-      gather_table(table_key(2 * lane, int'(cluster.position)), read_edge);
-      gather_table(table_key(2 * lane + 1, int'(cluster.position)), read_edge);
       total = combinations();
       if (total > 1) ambiguous_checks++;
       if (total > 20000) return "bench: too many ambiguous writes for one check";
@@ -837,7 +855,7 @@ package pset_model_pkg;
           first_valid = expected_valid;
           first_word = expected_word;
         end
-        if (valid == expected_valid && (partial ? word[30:23] == expected_word[30:23] : word == expected_word)) begin
+        if (valid == expected_valid && ((partial && valid) ? fits_free_pair(word, expected_word) : word == expected_word)) begin
           matched++;
           foreach (choices[i]) begin
             foreach (choices[i].first[c]) if (assignment[choices[i].id] == choices[i].first[c]) choices[i].hit[c] = 1;
@@ -851,6 +869,7 @@ package pset_model_pkg;
         string seen_text;
         string timing_text;
         expected_text = first_valid ? describe_word(first_word) : "no candidate";
+        if (first_valid && partial) expected_text = {expected_text, " with a free pair"};
         seen_text = valid ? describe_word(word) : "no candidate";
         timing_text = "";
         if (total > 1) timing_text = $sformatf(" (none of %0d timings of pending writes fits)", total);

@@ -378,6 +378,8 @@ module pset_tb;
   bit traffic_on = 0;
   bit bx_stuck;
   int calo_percent;
+  int single_percent;
+  bit avoid_tags;
   int electron_percent;
   int busy_percent;
   int row_runs_percent;
@@ -461,6 +463,8 @@ module pset_tb;
     end
     p.x_hits = fixed_maps ? fixed_x : {noise_row(), noise_row()};
     p.y_hits = fixed_maps ? fixed_y : {noise_row(), noise_row()};
+    if (single_percent > 0) p.single_cycle = chance(single_percent);
+    if (avoid_tags) for (int i = 0; i < 4; i++) if (p.calo_energy[i][7:4] == TAG_HIGH) p.calo_energy[i] ^= 8'h80;
     if (correlate) begin
       future = new;
       fill_calo(future);
@@ -2744,10 +2748,112 @@ module pset_tb;
              longest[0][0], longest[0][1], longest[1][0], longest[1][1]);
   endtask
 
+  // One tagged cluster on each lane gives one candidate, whose word is checked in full or, for
+  // a free pair, on its energy alone
+  task automatic check_tag(int tag, bit free, bit found, logic [22:0] fields, string about);
+    logic [31:0] expected;
+    expected = {found, TAG_HIGH, 4'(tag), fields};
+    for (int lane = 0; lane < 2; lane++) begin
+      if (tagged_count[lane][tag] != 1)
+        fail($sformatf("lane %0d gave %0d candidates for the cluster %s, expected 1", lane, tagged_count[lane][tag], about));
+      else if (free ? tagged_word[lane][tag][30:23] != expected[30:23] : tagged_word[lane][tag] != expected)
+        fail($sformatf("lane %0d, cluster %s: expected %s%s, got %s", lane, about, free ? "the energy of " : "",
+                       describe_word(expected), describe_word(tagged_word[lane][tag])));
+    end
+  endtask
+
+  // Lists of one X and one Y cluster. At entry 40, with expected centres 403 and 1202, weights
+  // of 1 and a penalty of 2, they score 5, 13 and 25.
+  function automatic void set_pair_list(crossing_plan p, int which);
+    case (which)
+      0: begin p.x_hits = with_run('0, 0, 50, 1); p.y_hits = with_run('0, 1, 22, 1); end
+      1: begin p.x_hits = with_run('0, 0, 51, 1); p.y_hits = with_run('0, 1, 21, 2); end
+      default: begin p.x_hits = with_run('0, 0, 52, 2); p.y_hits = with_run('0, 1, 23, 1); end
+    endcase
+  endfunction
+
+  function automatic logic [22:0] pair_list_fields(int which);
+    case (which)
+      0: return {9'd100, 9'd300, 5'd5};
+      1: return {9'd102, 9'd299, 5'd13};
+      default: return {9'd105, 9'd302, 5'd25};
+    endcase
+  endfunction
+
+  // Clusters in the only cycle of a crossing of one cycle and in the first cycle of the crossing
+  // after it, at L = 3. The own cluster of crossing j pairs with the list of j - 3 exactly, the
+  // first cycle of j + 1 has a free pair, and its second cycle pairs with the list of j - 2. The
+  // second pass has two crossings of one cycle, so both clusters after the first start have free
+  // pairs. Random framing with crossings of one cycle follows.
+  task automatic test_free_pair();
+    int entries [$];
+    crossing_plan plans [$];
+    crossing_plan p;
+    logic [255:0] first_x;
+    int base;
+    int j;
+    int k;
+    int first_free;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int lane = 0; lane < 2; lane++) write_entry(lane, MAP_ENTRY, 32'hFF00_FF00, {5'd0, 11'd1202, 5'd0, 11'd403});
+    configure(2'b11, 3, 8'h11, 8'd2);
+    calo_percent = 100;
+    correlate = 1;
+    avoid_tags = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+    first_free = model.free_pairs_checked;
+
+    base = model.crossing_count;
+    j = base + 13;
+    k = base + 24;
+    for (int i = 0; i < 32; i++) begin
+      p = untagged_plan();
+      case (i)
+        9, 20: set_pair_list(p, 0);
+        10, 21: set_pair_list(p, 1);
+        11, 22: set_pair_list(p, 2);
+        12: begin p.single_cycle = 1; tag_clusters(p, 0); end
+        13: tag_clusters(p, 1);
+        23: begin p.single_cycle = 1; tag_clusters(p, 4); end
+        24: begin p.single_cycle = 1; tag_clusters(p, 5); end
+        25: tag_clusters(p, 6);
+        default: ;
+      endcase
+      if (i == 9) first_x = p.x_hits;
+      plans.push_back(p);
+    end
+    foreach (plans[i]) directed.push_back(plans[i]);
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+
+    single_percent = 35;
+    run_crossings(150);
+    single_percent = 0;
+    run_crossings(8);
+    stop_traffic();
+
+    if (!model.crossings.exists(k + 2) || model.crossings[j - 3].x_hits != first_x || model.crossings[k - 3].x_hits != first_x
+        || !starts_at(j + 1, model.crossings[j].start_edge + 1) || !starts_at(j + 2, model.crossings[j].start_edge + 3)
+        || !starts_at(k + 1, model.crossings[k].start_edge + 1) || !starts_at(k + 2, model.crossings[k].start_edge + 2))
+      fail($sformatf("bench lost count of the crossings: crossing %0d is not the first one of one cycle", j));
+    check_tag(0, 0, 1, pair_list_fields(0), "of a crossing of one cycle");
+    check_tag(1, 1, 1, pair_list_fields(0), "in the first cycle after a crossing of one cycle");
+    check_tag(2, 0, 1, pair_list_fields(1), "in the second cycle after a crossing of one cycle");
+    check_tag(4, 0, 1, pair_list_fields(0), "of the first of two crossings of one cycle");
+    check_tag(5, 1, 1, pair_list_fields(0), "of the second of two crossings of one cycle");
+    check_tag(6, 1, 1, pair_list_fields(1), "in the first cycle after two crossings of one cycle");
+    check_tag(7, 0, 1, pair_list_fields(2), "in the second cycle after two crossings of one cycle");
+    if (model.free_pairs_checked - first_free < 40)
+      fail($sformatf("only %0d candidates with a free pair were checked", model.free_pairs_checked - first_free));
+  endtask
+
   // Stimulus settings that a scenario starts from
   function automatic void stimulus_defaults();
     bx_stuck = 0;
     calo_percent = 100;
+    single_percent = 0;
+    avoid_tags = 0;
     electron_percent = 70;
     busy_percent = 8;
     row_runs_percent = 55;
@@ -2817,6 +2923,7 @@ module pset_tb;
         "short_crossing": test_short_crossing();
         "triple_start": test_triple_start();
         "stuck_start": test_stuck_start();
+        "free_pair": test_free_pair();
         default: fail({"unknown test ", scenarios[i]});
       endcase
     end
