@@ -364,7 +364,8 @@ package pset_model_pkg;
     bit last_bx;
     pset_crossing crossings[int];
     pset_cluster clusters[int];
-    bit second_edge[int];
+    bit closed_edge[int];
+    bit late_second_edge[int];
 
     // AHB writes
     pset_write writes[$];
@@ -458,7 +459,9 @@ package pset_model_pkg;
         phase = 0;
       end else if (phase == 0) begin
         phase = 1;
-        second_edge[e] = 1;
+        // A write waiting over two bx_start cycles in a row goes ahead at the end of the second
+        if (crossings[crossing_count].after_start) late_second_edge[e] = 1;
+        else closed_edge[e] = 1;
       end else begin
         phase = 2;
       end
@@ -589,10 +592,11 @@ package pset_model_pkg;
       end
     endfunction
 
-    // Register writes are never performed in the second cycle of a crossing
+    // Register writes wait over the second cycle of a crossing, unless its first cycle
+    // followed another bx_start cycle
     function bit allowed(pset_write w, int e);
       if (w.kind != WRITE_REGISTER) return 1;
-      return !second_edge.exists(e);
+      return !closed_edge.exists(e);
     endfunction
 
     // Crossing k takes the L that holds after the first cycle of crossing k - 1, which is where
@@ -644,10 +648,13 @@ package pset_model_pkg;
       return 0;
     endfunction
 
-    function logic [127:0] list_of(int j, logic [511:0] mask);
+    // The X map is masked as the crossing starts and the Y map one edge later
+    function logic [127:0] list_of(int j);
       pset_crossing c;
+      logic [511:0] mask;
       if (j < 1) return LIST_EMPTY;
       c = crossings[j];
+      mask = {settings_at(c.start_edge + 1).mask[511:256], settings_at(c.start_edge).mask[255:0]};
       if (!c.cached || c.cache_mask != mask) begin
         c.cache_list = cluster_list(c.x_hits, c.y_hits, mask);
         c.cache_mask = mask;
@@ -662,7 +669,9 @@ package pset_model_pkg;
       return crossings[cluster.crossing].after_start && cluster.pin_edge == crossings[cluster.crossing].start_edge;
     endfunction
 
-    // Expected output for one cluster under the current assignment
+    // Expected output for one cluster under the current assignment. A setting written in a
+    // crossing's second cycle applies to that cycle's cluster, so the settings are taken at the
+    // cluster's own edge.
     function string predict(int lane, pset_cluster cluster, int read_edge, output bit valid, output logic [31:0] word,
                             output bit partial);
       settings_t now;
@@ -672,7 +681,7 @@ package pset_model_pkg;
       logic [31:0] position;
       logic [127:0] list;
       partial = free_pair(cluster);
-      now = settings_at(crossings[cluster.crossing].start_edge);
+      now = settings_at(cluster.pin_edge);
       valid = now.control[lane];
       word = '0;
       if (!valid) return "";
@@ -684,7 +693,7 @@ package pset_model_pkg;
       j = cluster.crossing - int'(earlier.latency);
       if (j >= 1) begin
         if (!crossings.exists(j)) return $sformatf("list of crossing %0d is not known", j);
-        list = list_of(j, settings_at(crossings[j].start_edge).mask);
+        list = list_of(j);
       end else begin
         list = LIST_EMPTY;
       end
@@ -816,7 +825,7 @@ package pset_model_pkg;
       // Writes that may or may not have taken effect at the edges this cluster depends on
       choices.delete();
       assignment.delete();
-      points.push_back(crossings[cluster.crossing].start_edge);
+      points.push_back(cluster.pin_edge);
       if (free_pair(cluster)) begin
         free_pairs_checked++;
         gather_settings(points);
@@ -829,7 +838,10 @@ package pset_model_pkg;
           if (!load_combination(index)) continue;
           earlier = settings_at(latency_edge(cluster.crossing));
           paired = cluster.crossing - int'(earlier.latency);
-          if (paired >= 1) points.push_back(crossings[paired].start_edge);
+          if (paired >= 1) begin
+            points.push_back(crossings[paired].start_edge);
+            points.push_back(crossings[paired].start_edge + 1);
+          end
         end
         choices.delete();
         gather_settings(points);
@@ -1015,6 +1027,19 @@ package pset_model_pkg;
       if (surely_set) return 1;
       if (maybe_set) return 2;
       return 0;
+    endfunction
+
+    // Register writes to target that the candidates pinned to the second cycle of a crossing
+    // whose first cycle followed another bx_start cycle
+    function int late_writes(target_t target, int after_id);
+      int count;
+      count = 0;
+      foreach (writes[i]) begin
+        if (i > after_id && writes[i].kind == WRITE_REGISTER && decode(writes[i].address) == target && !writes[i].dead
+            && !writes[i].optional && writes[i].lo == writes[i].hi && late_second_edge.exists(writes[i].lo))
+          count++;
+      end
+      return count;
     endfunction
 
     // Writes whose effect was not pinned to one edge, for the bench's reports

@@ -379,6 +379,7 @@ module pset_tb;
   bit bx_stuck;
   int calo_percent;
   int single_percent;
+  bit single_alternate;
   bit avoid_tags;
   int electron_percent;
   int busy_percent;
@@ -463,7 +464,8 @@ module pset_tb;
     end
     p.x_hits = fixed_maps ? fixed_x : {noise_row(), noise_row()};
     p.y_hits = fixed_maps ? fixed_y : {noise_row(), noise_row()};
-    if (single_percent > 0) p.single_cycle = chance(single_percent);
+    if (single_alternate) p.single_cycle = (g % 2 == 0);
+    else if (single_percent > 0) p.single_cycle = chance(single_percent);
     if (avoid_tags) for (int i = 0; i < 4; i++) if (p.calo_energy[i][7:4] == TAG_HIGH) p.calo_energy[i] ^= 8'h80;
     if (correlate) begin
       future = new;
@@ -2848,11 +2850,105 @@ module pset_tb;
       fail($sformatf("only %0d candidates with a free pair were checked", model.free_pairs_checked - first_free));
   endtask
 
+  // Register writes under crossings of one and two cycles in turn, so bx_start is high in two
+  // cycles in a row every third cycle. A write that waits over the second of them goes ahead in
+  // the second cycle of the longer crossing. The model pins a CONTROL write there when the two
+  // cycles of that crossing see different enables, and a LATENCY write when that cycle and the
+  // next crossing pair under different L. The windows have full width and the maps are busy, so
+  // lists under different L seldom give the same candidate. Every other crossing has no Y plane,
+  // so L alternates between 3 and an even value, and one of the two lists has Y clusters.
+  task automatic test_double_start_write();
+    int entries [$];
+    crossing_plan p;
+    ahb_transfer t;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] control;
+    int latency;
+    int first_write;
+    int late_control;
+    int late_latency;
+    for (int i = 0; i < 8; i++) entries.push_back(i);
+    load_tables(entries, 0);
+    for (int i = 0; i < 8; i++) begin
+      road_image[0][i] = 32'hFF00_FF00;
+      road_image[1][i] = 32'hFF00_FF00;
+      t = queue_write(ADDR_ROAD_BOTH + 16'(4 * i), road_image[0][i]);
+    end
+    wait_bus_idle();
+    control = 2'b11;
+    latency = 3;
+    configure(control, latency, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 0;
+    row_runs_percent = 90;
+    busy_percent = 15;
+
+    // PLANE set under regular framing, to be cleared under the faults
+    p = random_plan();
+    p.x_plane = 1;
+    directed.push_back(p);
+    traffic_on = 1;
+    run_crossings(12);
+    single_alternate = 1;
+    run_crossings(6);
+    first_write = model.writes.size();
+
+    for (int i = 0; i < 60; i++) begin
+      case (i % 5)
+        0: begin
+          control = (control != 2'b11) ? 2'b11 : chance(50) ? 2'b01 : 2'b10;
+          data = {30'(random_word()), control};
+        end
+        1: begin
+          latency = (latency == 3) ? (chance(50) ? 4 : 6) : 3;
+          data = latency;
+        end
+        2: data = {24'(random_word()), 8'(random_word()) | 8'h11};
+        3: data = below(16);
+        default: data = chance(50) ? random_word() & random_word() : 32'h0;
+      endcase
+      case (i % 5)
+        0: t = queue_write(ADDR_CONTROL, data);
+        1: t = queue_write(ADDR_LATENCY, data);
+        2: t = queue_write(ADDR_WEIGHTS, data);
+        3: t = queue_write(ADDR_PENALTY, data);
+        default: t = queue_write(ADDR_MASK + 16'(4 * below(16)), data);
+      endcase
+      wait_done(t);
+      if (t.response != RESP_OKAY) fail($sformatf("write of %08h to %04h ended with response %0d", t.data, t.address, t.response));
+      read_word(t.address, value);
+      if (value != written_value_of(t.address, t.data))
+        fail($sformatf("%04h reads %08h after a write of %08h under crossings of one cycle", t.address, value, t.data));
+
+      // STATUS clears: PLANE stays clear, and FRAMING is set again by the next fault
+      if (i % 20 == 4) begin
+        write_word(ADDR_STATUS, (i == 4) ? 32'h2 : 32'h3);
+        fabric_idle(2);
+        read_word(ADDR_STATUS, value);
+        if (value != 32'h1) fail($sformatf("STATUS reads %08h after a clear under crossings of one cycle, expected FRAMING alone", value));
+      end
+      fabric_idle(below(6));
+    end
+    single_alternate = 0;
+    run_crossings(8);
+    stop_traffic();
+
+    late_control = model.late_writes(TARGET_CONTROL, first_write - 1);
+    late_latency = model.late_writes(TARGET_LATENCY, first_write - 1);
+    $display("double_start_write: %0d CONTROL and %0d LATENCY writes pinned to a second cycle after two bx_start cycles",
+             late_control, late_latency);
+    if (late_control < 3 || late_latency < 3)
+      fail($sformatf("only %0d CONTROL and %0d LATENCY writes were seen to land in a second cycle after two bx_start cycles",
+                     late_control, late_latency));
+  endtask
+
   // Stimulus settings that a scenario starts from
   function automatic void stimulus_defaults();
     bx_stuck = 0;
     calo_percent = 100;
     single_percent = 0;
+    single_alternate = 0;
     avoid_tags = 0;
     electron_percent = 70;
     busy_percent = 8;
@@ -2924,6 +3020,7 @@ module pset_tb;
         "triple_start": test_triple_start();
         "stuck_start": test_stuck_start();
         "free_pair": test_free_pair();
+        "double_start_write": test_double_start_write();
         default: fail({"unknown test ", scenarios[i]});
       endcase
     end
