@@ -47,7 +47,7 @@
       "+test=missing_map",
       "+test=core_reset_tables",
       "+test=short_core_reset",
-      "+test=short_crossing,triple_start,stuck_start,free_pair,double_start_write"
+      "+test=short_crossing,triple_start,stuck_start,free_pair,double_start_write,no_crossing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -474,7 +474,8 @@ package pset_model_pkg;
         end else if (phase == 1) begin
           if (plane == 1) crossings[crossing_count].y_hits = hits;
           else set_status(1, e);
-        end else begin
+        end else if (plane == 0) begin
+          // Outside a crossing only an X map is in the wrong cycle, since bx_start is low
           set_status(1, e);
         end
       end
@@ -663,9 +664,10 @@ package pset_model_pkg;
       return c.cache_list;
     endfunction
 
-    // The pair is free for a cluster in a bx_start cycle right after another, whose list load
-    // comes one edge late
+    // The pair is free for a cluster in a cycle of no crossing, and for one in a bx_start cycle
+    // right after another, whose list load comes one edge late
     function bit free_pair(pset_cluster cluster);
+      if (cluster.crossing < 1) return 1;
       return crossings[cluster.crossing].after_start && cluster.pin_edge == crossings[cluster.crossing].start_edge;
     endfunction
 
@@ -818,7 +820,6 @@ package pset_model_pkg;
       end
       cluster = clusters[key];
       clusters.delete(key);
-      if (cluster.crossing < 1) return "bench registered a cluster outside a crossing";
       candidates_checked++;
       read_edge = out_edge - 8;
 

@@ -357,6 +357,8 @@ module pset_tb;
     logic [7:0] calo_energy [4];
     bit gap_after;
     bit single_cycle;
+    // A cycle of no crossing, with bx_start low and the fields of the first cycle
+    bit no_start;
 
     function new();
       x_valid = 1;
@@ -372,6 +374,7 @@ module pset_tb;
       end
       gap_after = 0;
       single_cycle = 0;
+      no_start = 0;
     endfunction
   endclass
 
@@ -497,7 +500,7 @@ module pset_tb;
   endtask
 
   task automatic drive_cycle(crossing_plan p, int cycle);
-    bx_start = (cycle == 0);
+    bx_start = (cycle == 0) && !p.no_start;
     strip_valid = cycle ? p.y_valid : p.x_valid;
     strip_plane = cycle ? p.y_plane : p.x_plane;
     strip_hits = strip_valid ? (cycle ? p.y_hits : p.x_hits) : random_map();
@@ -529,9 +532,9 @@ module pset_tb;
         generator_phase = 0;
       end else if (traffic_on) begin
         current = (directed.size() > 0) ? directed.pop_front() : random_plan();
-        fresh_crossings++;
+        if (!current.no_start) fresh_crossings++;
         drive_cycle(current, 0);
-        generator_phase = (current.single_cycle || bx_stuck) ? 0 : 1;
+        generator_phase = (current.single_cycle || current.no_start || bx_stuck) ? 0 : 1;
       end else begin
         drive_idle();
       end
@@ -2943,6 +2946,83 @@ module pset_tb;
                      late_control, late_latency));
   endtask
 
+  // Calorimeter clusters in cycles of no crossing: before the first bx_start after the core
+  // reset, and in pauses in bx_start, one of them while CONTROL changes. Each gives one
+  // candidate with its energy and a free pair while its lane is enabled. Strip maps before the
+  // first bx_start are not stored, and only an X map sets PLANE.
+  function automatic crossing_plan pause_plan(int tag);
+    crossing_plan p;
+    p = new;
+    p.no_start = 1;
+    p.x_valid = 0;
+    for (int i = 0; i < 4; i++) begin
+      p.calo_valid[i] = 1;
+      p.calo_position[i] = 9'(lane_positions[i / 2][below(lane_positions[i / 2].size())]);
+      p.calo_energy[i] = (tag >= 0) ? {TAG_HIGH, 4'(tag)} : 8'(below(240));
+    end
+    return p;
+  endfunction
+
+  task automatic test_no_crossing();
+    int entries [$];
+    crossing_plan p;
+    logic [31:0] value;
+    for (int i = 0; i < 16; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    configure(2'b11, 4, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    avoid_tags = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+
+    // Before the first bx_start: clusters with a Y map, then with an X map
+    for (int i = 0; i < 4; i++) begin
+      p = pause_plan(i);
+      if (i == 1) begin
+        p.x_valid = 1;
+        p.x_plane = 1;
+        p.x_hits = random_map();
+      end
+      directed.push_back(p);
+    end
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (12) @(posedge clk_core);
+    read_word(ADDR_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %08h after a Y map before the first bx_start", value));
+    p = pause_plan(4);
+    p.x_valid = 1;
+    p.x_plane = 0;
+    p.x_hits = random_map();
+    directed.push_back(p);
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (12) @(posedge clk_core);
+    read_word(ADDR_STATUS, value);
+    if (value != 32'h2) fail($sformatf("STATUS reads %08h after an X map before the first bx_start, expected PLANE alone", value));
+    for (int tag = 0; tag < 5; tag++) check_tag(tag, 1, 0, {9'd0, 9'd0, 5'd31}, $sformatf("%0d before the first bx_start", tag));
+
+    // Regular crossings, then a pause of six cycles with clusters
+    traffic_on = 1;
+    run_crossings(20);
+    for (int i = 0; i < 6; i++) directed.push_back(pause_plan(5 + i));
+    while (directed.size() > 0) @(posedge clk_core);
+    run_crossings(12);
+    for (int tag = 5; tag < 11; tag++) check_tag(tag, 1, 0, {9'd0, 9'd0, 5'd31}, $sformatf("%0d in a pause in bx_start", tag));
+
+    // A long pause in which lane 1 is disabled and enabled again
+    for (int i = 0; i < 80; i++) directed.push_back(pause_plan(-1));
+    repeat (10) @(posedge clk_core);
+    write_word(ADDR_CONTROL, 32'h1);
+    fabric_idle(4);
+    write_word(ADDR_CONTROL, 32'h3);
+    while (directed.size() > 0) @(posedge clk_core);
+    run_crossings(20);
+    stop_traffic();
+  endtask
+
   // Stimulus settings that a scenario starts from
   function automatic void stimulus_defaults();
     bx_stuck = 0;
@@ -3021,6 +3101,7 @@ module pset_tb;
         "stuck_start": test_stuck_start();
         "free_pair": test_free_pair();
         "double_start_write": test_double_start_write();
+        "no_crossing": test_no_crossing();
         default: fail({"unknown test ", scenarios[i]});
       endcase
     end
