@@ -65,7 +65,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`, R1 to R38, with R28 open), the full RTL
 (commit b061fea, which mends crossings of one cycle and register writes
 under a stuck `bx_start`), the reference model and the self-checking
-testbench with twelve runs of fifteen scenarios, the constraints of both
+testbench with twelve runs of eighteen scenarios, the constraints of both
 modes and the check of their exceptions, the flow from synthesis to GDS
 with a clean detailed route, DRC and LVS (r21), the designed clock trees
 (insertion delay at the slow corner with max RC, port-register skew and
@@ -119,20 +119,25 @@ ECO trials `runs/r17_eco.rst` to `runs/r19_eco.rst`.
 
 Known weaknesses of the testbench and the design, not mended:
 
-- A calorimeter cluster registered in the first cycle of a crossing that
-  follows a crossing of one cycle is paired with the list of the crossing
-  before, because the list load comes one edge late. The interface leaves
-  its pair free, but the reference model checks that pair exactly and
-  leaves the pair of the one-cycle crossing's own cluster free instead, so
-  no bench run puts a cluster in that cycle.
-- The model never lets a register write land in a crossing's second cycle,
-  which the interface allows after two `bx_start` cycles in a row. No run
-  makes such a write.
-- The model reports a cluster registered in a cycle of no crossing as a
-  bench error, where the interface gives it a candidate with a free pair.
-  No run registers one.
 - A register access under regular framing takes eight `clk_fabric` cycles
   at worst, exactly the interface's bound.
+- The model lets a register write land at the edge that registers the
+  second of two `bx_start` cycles in a row, since the interface's general
+  rule allows any edge that registers a crossing's first cycle. The RTL
+  performs the write one edge later. The cluster of that cycle has a free
+  pair, so only CONTROL, LATENCY and X-plane MASK writes show the
+  difference, and a design that performed a WEIGHTS, PENALTY or Y-plane
+  MASK write one edge early would pass.
+- For a candidate with a free pair the bench checks the valid, the energy
+  and the form of a word without a pair. It does not check that a found
+  pair's score follows from its centres, the settings and the table words,
+  or that the centres lie inside the road windows.
+- The `double_start_write` scenario requires that the candidates pin at
+  least three CONTROL and three LATENCY writes to the second cycle after two
+  `bx_start` cycles in a row. The count depends on where the core sees each
+  request against the framing, so the check is statistical. Run alone on
+  seeds 1 to 30, the scenario pinned 4 to 11 CONTROL and 5 to 10 LATENCY
+  writes.
 
 ## Tools
 
@@ -158,8 +163,8 @@ minutes on 4 threads (42 minutes for commit d7eb8f1, with a repair run on
 10 threads sharing the machine), and CI's own run of d7eb8f1 took 32
 minutes. Side by side they took 22 minutes on 3 threads for commit
 77c6b55 with the same repair run beside them, against a goal of about 20.
-With the bench's fifteen scenarios, a clean clone of commit 25e10ba took
-24 minutes on 4 threads. Most of the function part is sign-off's
+A clean clone of commit 25e10ba, whose bench had fifteen scenarios (now
+eighteen), took 24 minutes on 4 threads. Most of the function part is sign-off's
 Verilator build of the bench and its mutant runs.
 
 Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair), `make eco` (its antenna rounds and fill), `make gds`,

@@ -98,7 +98,7 @@ Both copies start with every flop at zero and both resets asserted for the first
 
 The `seen_low` proof rests on a written assumption, that every `clk_fabric` period contains a rising `clk_core` edge (both may fall on the same solver step). The specified clocks meet it, since the 12.475 ns period of `clk_core` is shorter than the 20 ns of `clk_fabric`. Without it the mutant does change an output (`mutants/seen_low_free_clocks` below). A core clock slower than the fabric clock can miss the low phase of the request after a core reset, and the mutant then performs a request that the RTL holds off. Any mode that runs `clk_core` slower than `clk_fabric` voids this proof.
 
-Note that no bench run ever drives `abandoned` to 1. It needs a fabric reset that drops the request while a table access is in flight, and none of the twelve bench runs (fifteen scenarios) does that, so the abandoned-access path is covered by the `abandoned` proof alone and not by simulation.
+Note that no bench run ever drives `abandoned` to 1. It needs a fabric reset that drops the request while a table access is in flight, and none of the twelve bench runs (eighteen scenarios) does that, so the abandoned-access path is covered by the `abandoned` proof alone and not by simulation.
 
 `make check-mutants-broken` runs the same set-ups on mutants that do change an output. Each target passes only if its item ends in `FAIL`, which means ABC found a trace where the outputs differ. An `UNDECIDED` or `ERROR` line fails it too.
 
