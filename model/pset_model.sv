@@ -229,6 +229,12 @@ package pset_model_pkg;
     return (a > b) ? a - b : b - a;
   endfunction
 
+  // A free pair leaves the found bit, both centres and the score open, so we still check the
+  // valid, the energy and that a word without a pair has centres of 0 and a score of 31.
+  function automatic bit fits_free_pair(logic [31:0] word, logic [31:0] expected);
+    return word[30:23] == expected[30:23] && (word[31] || word[22:0] == {9'd0, 9'd0, 5'd31});
+  endfunction
+
   function automatic string describe_word(logic [31:0] word);
     return $sformatf("%08h (found %0d energy %0d x %0d y %0d score %0d)", word, word[31], word[30:23],
                      word[22:14], word[13:5], word[4:0]);
@@ -316,7 +322,7 @@ package pset_model_pkg;
     int start_edge;
     logic [255:0] x_hits;
     logic [255:0] y_hits;
-    bit single;
+    bit after_start;
     bit cached;
     logic [511:0] cache_mask;
     logic [127:0] cache_list;
@@ -358,7 +364,8 @@ package pset_model_pkg;
     bit last_bx;
     pset_crossing crossings[int];
     pset_cluster clusters[int];
-    bit second_edge[int];
+    bit closed_edge[int];
+    bit late_second_edge[int];
 
     // AHB writes
     pset_write writes[$];
@@ -379,12 +386,14 @@ package pset_model_pkg;
     pset_choice choices[$];
 
     int candidates_checked;
+    int free_pairs_checked;
     int ambiguous_checks;
 
     function new(int kept_clusters);
       kept = kept_clusters;
       current_edge = 0;
       candidates_checked = 0;
+      free_pairs_checked = 0;
       ambiguous_checks = 0;
       for (int b = 0; b < 2; b++) status[b] = new;
       core_reset(0);
@@ -436,13 +445,11 @@ package pset_model_pkg;
 
       if (framed && bx == last_bx) set_status(0, e);
       if (bx) framed = 1;
-      last_bx = bx;
 
       // A crossing followed at once by the next one has no second cycle, and its Y plane stays empty
       if (bx) begin
-        if (phase == 0) crossings[crossing_count].single = 1;
         c = new;
-        c.single = 0;
+        c.after_start = last_bx;
         crossing_count++;
         c.start_edge = e;
         c.x_hits = '0;
@@ -452,10 +459,13 @@ package pset_model_pkg;
         phase = 0;
       end else if (phase == 0) begin
         phase = 1;
-        second_edge[e] = 1;
+        // A write waiting over two bx_start cycles in a row goes ahead at the end of the second
+        if (crossings[crossing_count].after_start) late_second_edge[e] = 1;
+        else closed_edge[e] = 1;
       end else begin
         phase = 2;
       end
+      last_bx = bx;
 
       if (strip_valid) begin
         if (phase == 0) begin
@@ -464,7 +474,8 @@ package pset_model_pkg;
         end else if (phase == 1) begin
           if (plane == 1) crossings[crossing_count].y_hits = hits;
           else set_status(1, e);
-        end else begin
+        end else if (plane == 0) begin
+          // Outside a crossing only an X map is in the wrong cycle, since bx_start is low
           set_status(1, e);
         end
       end
@@ -582,10 +593,11 @@ package pset_model_pkg;
       end
     endfunction
 
-    // Register writes are never performed in the second cycle of a crossing
+    // Register writes wait over the second cycle of a crossing, unless its first cycle
+    // followed another bx_start cycle
     function bit allowed(pset_write w, int e);
       if (w.kind != WRITE_REGISTER) return 1;
-      return !second_edge.exists(e);
+      return !closed_edge.exists(e);
     endfunction
 
     // Crossing k takes the L that holds after the first cycle of crossing k - 1, which is where
@@ -637,10 +649,13 @@ package pset_model_pkg;
       return 0;
     endfunction
 
-    function logic [127:0] list_of(int j, logic [511:0] mask);
+    // The X map is masked as the crossing starts and the Y map one edge later
+    function logic [127:0] list_of(int j);
       pset_crossing c;
+      logic [511:0] mask;
       if (j < 1) return LIST_EMPTY;
       c = crossings[j];
+      mask = {settings_at(c.start_edge + 1).mask[511:256], settings_at(c.start_edge).mask[255:0]};
       if (!c.cached || c.cache_mask != mask) begin
         c.cache_list = cluster_list(c.x_hits, c.y_hits, mask);
         c.cache_mask = mask;
@@ -649,28 +664,38 @@ package pset_model_pkg;
       return c.cache_list;
     endfunction
 
-    // Expected output for one cluster under the current assignment
+    // The pair is free for a cluster in a cycle of no crossing, and for one in a bx_start cycle
+    // right after another, whose list load comes one edge late
+    function bit free_pair(pset_cluster cluster);
+      if (cluster.crossing < 1) return 1;
+      return crossings[cluster.crossing].after_start && cluster.pin_edge == crossings[cluster.crossing].start_edge;
+    endfunction
+
+    // Expected output for one cluster under the current assignment. A setting written in a
+    // crossing's second cycle applies to that cycle's cluster, so the settings are taken at the
+    // cluster's own edge.
     function string predict(int lane, pset_cluster cluster, int read_edge, output bit valid, output logic [31:0] word,
                             output bit partial);
       settings_t now;
       settings_t earlier;
-      int start;
       int j;
       logic [31:0] road;
       logic [31:0] position;
       logic [127:0] list;
-      start = crossings[cluster.crossing].start_edge;
-      // A cluster in the only cycle of a crossing gives its energy, but its pair is free
-      partial = crossings[cluster.crossing].single && cluster.pin_edge == start;
-      now = settings_at(start);
+      partial = free_pair(cluster);
+      now = settings_at(cluster.pin_edge);
       valid = now.control[lane];
       word = '0;
       if (!valid) return "";
+      if (partial) begin
+        word = {1'b0, cluster.energy, 9'd0, 9'd0, 5'd31};
+        return "";
+      end
       earlier = settings_at(latency_edge(cluster.crossing));
       j = cluster.crossing - int'(earlier.latency);
       if (j >= 1) begin
         if (!crossings.exists(j)) return $sformatf("list of crossing %0d is not known", j);
-        list = list_of(j, settings_at(crossings[j].start_edge).mask);
+        list = list_of(j);
       end else begin
         list = LIST_EMPTY;
       end
@@ -775,7 +800,7 @@ package pset_model_pkg;
       pset_write w;
       int key;
       int read_edge;
-      int start;
+      int paired;
       int points[$];
       int total;
       int matched;
@@ -795,29 +820,35 @@ package pset_model_pkg;
       end
       cluster = clusters[key];
       clusters.delete(key);
-      if (cluster.crossing < 1) return "bench registered a cluster outside a crossing";
       candidates_checked++;
       read_edge = out_edge - 8;
-      start = crossings[cluster.crossing].start_edge;
 
       // Writes that may or may not have taken effect at the edges this cluster depends on
       choices.delete();
       assignment.delete();
-      points.push_back(start);
-      points.push_back(latency_edge(cluster.crossing));
-      gather_settings(points);
-      total = combinations();
-      for (int index = 0; index < total; index++) begin
-        settings_t earlier;
-        if (!load_combination(index)) continue;
-        earlier = settings_at(latency_edge(cluster.crossing));
-        if (cluster.crossing - int'(earlier.latency) >= 1)
-          points.push_back(crossings[cluster.crossing - int'(earlier.latency)].start_edge);
+      points.push_back(cluster.pin_edge);
+      if (free_pair(cluster)) begin
+        free_pairs_checked++;
+        gather_settings(points);
+      end else begin
+        points.push_back(latency_edge(cluster.crossing));
+        gather_settings(points);
+        total = combinations();
+        for (int index = 0; index < total; index++) begin
+          settings_t earlier;
+          if (!load_combination(index)) continue;
+          earlier = settings_at(latency_edge(cluster.crossing));
+          paired = cluster.crossing - int'(earlier.latency);
+          if (paired >= 1) begin
+            points.push_back(crossings[paired].start_edge);
+            points.push_back(crossings[paired].start_edge + 1);
+          end
+        end
+        choices.delete();
+        gather_settings(points);
+        gather_table(table_key(2 * lane, int'(cluster.position)), read_edge);
+        gather_table(table_key(2 * lane + 1, int'(cluster.position)), read_edge);
       end
-      choices.delete();
-      gather_settings(points);
-      gather_table(table_key(2 * lane, int'(cluster.position)), read_edge);
-      gather_table(table_key(2 * lane + 1, int'(cluster.position)), read_edge);
       total = combinations();
       if (total > 1) ambiguous_checks++;
       if (total > 20000) return "bench: too many ambiguous writes for one check";
@@ -837,7 +868,7 @@ package pset_model_pkg;
           first_valid = expected_valid;
           first_word = expected_word;
         end
-        if (valid == expected_valid && (partial ? word[30:23] == expected_word[30:23] : word == expected_word)) begin
+        if (valid == expected_valid && ((partial && valid) ? fits_free_pair(word, expected_word) : word == expected_word)) begin
           matched++;
           foreach (choices[i]) begin
             foreach (choices[i].first[c]) if (assignment[choices[i].id] == choices[i].first[c]) choices[i].hit[c] = 1;
@@ -851,6 +882,7 @@ package pset_model_pkg;
         string seen_text;
         string timing_text;
         expected_text = first_valid ? describe_word(first_word) : "no candidate";
+        if (first_valid && partial) expected_text = {expected_text, " with a free pair"};
         seen_text = valid ? describe_word(word) : "no candidate";
         timing_text = "";
         if (total > 1) timing_text = $sformatf(" (none of %0d timings of pending writes fits)", total);
@@ -996,6 +1028,19 @@ package pset_model_pkg;
       if (surely_set) return 1;
       if (maybe_set) return 2;
       return 0;
+    endfunction
+
+    // Register writes to target that the candidates pinned to the second cycle of a crossing
+    // whose first cycle followed another bx_start cycle
+    function int late_writes(target_t target, int after_id);
+      int count;
+      count = 0;
+      foreach (writes[i]) begin
+        if (i > after_id && writes[i].kind == WRITE_REGISTER && decode(writes[i].address) == target && !writes[i].dead
+            && !writes[i].optional && writes[i].lo == writes[i].hi && late_second_edge.exists(writes[i].lo))
+          count++;
+      end
+      return count;
     endfunction
 
     // Writes whose effect was not pinned to one edge, for the bench's reports

@@ -357,6 +357,8 @@ module pset_tb;
     logic [7:0] calo_energy [4];
     bit gap_after;
     bit single_cycle;
+    // A cycle of no crossing, with bx_start low and the fields of the first cycle
+    bit no_start;
 
     function new();
       x_valid = 1;
@@ -372,12 +374,16 @@ module pset_tb;
       end
       gap_after = 0;
       single_cycle = 0;
+      no_start = 0;
     endfunction
   endclass
 
   bit traffic_on = 0;
   bit bx_stuck;
   int calo_percent;
+  int single_percent;
+  bit single_alternate;
+  bit avoid_tags;
   int electron_percent;
   int busy_percent;
   int row_runs_percent;
@@ -461,6 +467,9 @@ module pset_tb;
     end
     p.x_hits = fixed_maps ? fixed_x : {noise_row(), noise_row()};
     p.y_hits = fixed_maps ? fixed_y : {noise_row(), noise_row()};
+    if (single_alternate) p.single_cycle = (g % 2 == 0);
+    else if (single_percent > 0) p.single_cycle = chance(single_percent);
+    if (avoid_tags) for (int i = 0; i < 4; i++) if (p.calo_energy[i][7:4] == TAG_HIGH) p.calo_energy[i] ^= 8'h80;
     if (correlate) begin
       future = new;
       fill_calo(future);
@@ -491,7 +500,7 @@ module pset_tb;
   endtask
 
   task automatic drive_cycle(crossing_plan p, int cycle);
-    bx_start = (cycle == 0);
+    bx_start = (cycle == 0) && !p.no_start;
     strip_valid = cycle ? p.y_valid : p.x_valid;
     strip_plane = cycle ? p.y_plane : p.x_plane;
     strip_hits = strip_valid ? (cycle ? p.y_hits : p.x_hits) : random_map();
@@ -523,9 +532,9 @@ module pset_tb;
         generator_phase = 0;
       end else if (traffic_on) begin
         current = (directed.size() > 0) ? directed.pop_front() : random_plan();
-        fresh_crossings++;
+        if (!current.no_start) fresh_crossings++;
         drive_cycle(current, 0);
-        generator_phase = (current.single_cycle || bx_stuck) ? 0 : 1;
+        generator_phase = (current.single_cycle || current.no_start || bx_stuck) ? 0 : 1;
       end else begin
         drive_idle();
       end
@@ -2744,10 +2753,283 @@ module pset_tb;
              longest[0][0], longest[0][1], longest[1][0], longest[1][1]);
   endtask
 
+  // One tagged cluster on each lane gives one candidate, whose word is checked in full or, for
+  // a free pair, on its energy alone
+  task automatic check_tag(int tag, bit free, bit found, logic [22:0] fields, string about);
+    logic [31:0] expected;
+    expected = {found, TAG_HIGH, 4'(tag), fields};
+    for (int lane = 0; lane < 2; lane++) begin
+      if (tagged_count[lane][tag] != 1)
+        fail($sformatf("lane %0d gave %0d candidates for the cluster %s, expected 1", lane, tagged_count[lane][tag], about));
+      else if (free ? tagged_word[lane][tag][30:23] != expected[30:23] : tagged_word[lane][tag] != expected)
+        fail($sformatf("lane %0d, cluster %s: expected %s%s, got %s", lane, about, free ? "the energy of " : "",
+                       describe_word(expected), describe_word(tagged_word[lane][tag])));
+    end
+  endtask
+
+  // Lists of one X and one Y cluster. At entry 40, with expected centres 403 and 1202, weights
+  // of 1 and a penalty of 2, they score 5, 13 and 25.
+  function automatic void set_pair_list(crossing_plan p, int which);
+    case (which)
+      0: begin p.x_hits = with_run('0, 0, 50, 1); p.y_hits = with_run('0, 1, 22, 1); end
+      1: begin p.x_hits = with_run('0, 0, 51, 1); p.y_hits = with_run('0, 1, 21, 2); end
+      default: begin p.x_hits = with_run('0, 0, 52, 2); p.y_hits = with_run('0, 1, 23, 1); end
+    endcase
+  endfunction
+
+  function automatic logic [22:0] pair_list_fields(int which);
+    case (which)
+      0: return {9'd100, 9'd300, 5'd5};
+      1: return {9'd102, 9'd299, 5'd13};
+      default: return {9'd105, 9'd302, 5'd25};
+    endcase
+  endfunction
+
+  // Clusters in the only cycle of a crossing of one cycle and in the first cycle of the crossing
+  // after it, at L = 3. The own cluster of crossing j pairs with the list of j - 3 exactly, the
+  // first cycle of j + 1 has a free pair, and its second cycle pairs with the list of j - 2. The
+  // second pass has two crossings of one cycle, so both clusters after the first start have free
+  // pairs. Random framing with crossings of one cycle follows.
+  task automatic test_free_pair();
+    int entries [$];
+    crossing_plan plans [$];
+    crossing_plan p;
+    logic [255:0] first_x;
+    int base;
+    int j;
+    int k;
+    int first_free;
+    for (int i = 0; i < 32; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    for (int lane = 0; lane < 2; lane++) write_entry(lane, MAP_ENTRY, 32'hFF00_FF00, {5'd0, 11'd1202, 5'd0, 11'd403});
+    configure(2'b11, 3, 8'h11, 8'd2);
+    calo_percent = 100;
+    correlate = 1;
+    avoid_tags = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+    first_free = model.free_pairs_checked;
+
+    base = model.crossing_count;
+    j = base + 13;
+    k = base + 24;
+    for (int i = 0; i < 32; i++) begin
+      p = untagged_plan();
+      case (i)
+        9, 20: set_pair_list(p, 0);
+        10, 21: set_pair_list(p, 1);
+        11, 22: set_pair_list(p, 2);
+        12: begin p.single_cycle = 1; tag_clusters(p, 0); end
+        13: tag_clusters(p, 1);
+        23: begin p.single_cycle = 1; tag_clusters(p, 4); end
+        24: begin p.single_cycle = 1; tag_clusters(p, 5); end
+        25: tag_clusters(p, 6);
+        default: ;
+      endcase
+      if (i == 9) first_x = p.x_hits;
+      plans.push_back(p);
+    end
+    foreach (plans[i]) directed.push_back(plans[i]);
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+
+    single_percent = 35;
+    run_crossings(150);
+    single_percent = 0;
+    run_crossings(8);
+    stop_traffic();
+
+    if (!model.crossings.exists(k + 2) || model.crossings[j - 3].x_hits != first_x || model.crossings[k - 3].x_hits != first_x
+        || !starts_at(j + 1, model.crossings[j].start_edge + 1) || !starts_at(j + 2, model.crossings[j].start_edge + 3)
+        || !starts_at(k + 1, model.crossings[k].start_edge + 1) || !starts_at(k + 2, model.crossings[k].start_edge + 2))
+      fail($sformatf("bench lost count of the crossings: crossing %0d is not the first one of one cycle", j));
+    check_tag(0, 0, 1, pair_list_fields(0), "of a crossing of one cycle");
+    check_tag(1, 1, 1, pair_list_fields(0), "in the first cycle after a crossing of one cycle");
+    check_tag(2, 0, 1, pair_list_fields(1), "in the second cycle after a crossing of one cycle");
+    check_tag(4, 0, 1, pair_list_fields(0), "of the first of two crossings of one cycle");
+    check_tag(5, 1, 1, pair_list_fields(0), "of the second of two crossings of one cycle");
+    check_tag(6, 1, 1, pair_list_fields(1), "in the first cycle after two crossings of one cycle");
+    check_tag(7, 0, 1, pair_list_fields(2), "in the second cycle after two crossings of one cycle");
+    if (model.free_pairs_checked - first_free < 40)
+      fail($sformatf("only %0d candidates with a free pair were checked", model.free_pairs_checked - first_free));
+  endtask
+
+  // Register writes under crossings of one and two cycles in turn, so bx_start is high in two
+  // cycles in a row every third cycle. A write that waits over the second of them goes ahead in
+  // the second cycle of the longer crossing. The model pins a CONTROL write there when the two
+  // cycles of that crossing see different enables, and a LATENCY write when that cycle and the
+  // next crossing pair under different L. The windows have full width and the maps are busy, so
+  // lists under different L seldom give the same candidate. Every other crossing has no Y plane,
+  // so L alternates between 3 and an even value, and one of the two lists has Y clusters.
+  task automatic test_double_start_write();
+    int entries [$];
+    crossing_plan p;
+    ahb_transfer t;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] control;
+    int latency;
+    int first_write;
+    int late_control;
+    int late_latency;
+    for (int i = 0; i < 8; i++) entries.push_back(i);
+    load_tables(entries, 0);
+    for (int i = 0; i < 8; i++) begin
+      road_image[0][i] = 32'hFF00_FF00;
+      road_image[1][i] = 32'hFF00_FF00;
+      t = queue_write(ADDR_ROAD_BOTH + 16'(4 * i), road_image[0][i]);
+    end
+    wait_bus_idle();
+    control = 2'b11;
+    latency = 3;
+    configure(control, latency, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 0;
+    row_runs_percent = 90;
+    busy_percent = 15;
+
+    // PLANE set under regular framing, to be cleared under the faults
+    p = random_plan();
+    p.x_plane = 1;
+    directed.push_back(p);
+    traffic_on = 1;
+    run_crossings(12);
+    single_alternate = 1;
+    run_crossings(6);
+    first_write = model.writes.size();
+
+    for (int i = 0; i < 60; i++) begin
+      case (i % 5)
+        0: begin
+          control = (control != 2'b11) ? 2'b11 : chance(50) ? 2'b01 : 2'b10;
+          data = {30'(random_word()), control};
+        end
+        1: begin
+          latency = (latency == 3) ? (chance(50) ? 4 : 6) : 3;
+          data = latency;
+        end
+        2: data = {24'(random_word()), 8'(random_word()) | 8'h11};
+        3: data = below(16);
+        default: data = chance(50) ? random_word() & random_word() : 32'h0;
+      endcase
+      case (i % 5)
+        0: t = queue_write(ADDR_CONTROL, data);
+        1: t = queue_write(ADDR_LATENCY, data);
+        2: t = queue_write(ADDR_WEIGHTS, data);
+        3: t = queue_write(ADDR_PENALTY, data);
+        default: t = queue_write(ADDR_MASK + 16'(4 * below(16)), data);
+      endcase
+      wait_done(t);
+      if (t.response != RESP_OKAY) fail($sformatf("write of %08h to %04h ended with response %0d", t.data, t.address, t.response));
+      read_word(t.address, value);
+      if (value != written_value_of(t.address, t.data))
+        fail($sformatf("%04h reads %08h after a write of %08h under crossings of one cycle", t.address, value, t.data));
+
+      // STATUS clears: PLANE stays clear, and FRAMING is set again by the next fault
+      if (i % 20 == 4) begin
+        write_word(ADDR_STATUS, (i == 4) ? 32'h2 : 32'h3);
+        fabric_idle(2);
+        read_word(ADDR_STATUS, value);
+        if (value != 32'h1) fail($sformatf("STATUS reads %08h after a clear under crossings of one cycle, expected FRAMING alone", value));
+      end
+      fabric_idle(below(6));
+    end
+    single_alternate = 0;
+    run_crossings(8);
+    stop_traffic();
+
+    late_control = model.late_writes(TARGET_CONTROL, first_write - 1);
+    late_latency = model.late_writes(TARGET_LATENCY, first_write - 1);
+    $display("double_start_write: %0d CONTROL and %0d LATENCY writes pinned to a second cycle after two bx_start cycles",
+             late_control, late_latency);
+    if (late_control < 3 || late_latency < 3)
+      fail($sformatf("only %0d CONTROL and %0d LATENCY writes were seen to land in a second cycle after two bx_start cycles",
+                     late_control, late_latency));
+  endtask
+
+  // Calorimeter clusters in cycles of no crossing: before the first bx_start after the core
+  // reset, and in pauses in bx_start, one of them while CONTROL changes. Each gives one
+  // candidate with its energy and a free pair while its lane is enabled. Strip maps before the
+  // first bx_start are not stored, and only an X map sets PLANE.
+  function automatic crossing_plan pause_plan(int tag);
+    crossing_plan p;
+    p = new;
+    p.no_start = 1;
+    p.x_valid = 0;
+    for (int i = 0; i < 4; i++) begin
+      p.calo_valid[i] = 1;
+      p.calo_position[i] = 9'(lane_positions[i / 2][below(lane_positions[i / 2].size())]);
+      p.calo_energy[i] = (tag >= 0) ? {TAG_HIGH, 4'(tag)} : 8'(below(240));
+    end
+    return p;
+  endfunction
+
+  task automatic test_no_crossing();
+    int entries [$];
+    crossing_plan p;
+    logic [31:0] value;
+    for (int i = 0; i < 16; i++) entries.push_back(i);
+    load_tables(entries, 30);
+    configure(2'b11, 4, 8'h21, 8'd3);
+    calo_percent = 100;
+    correlate = 1;
+    avoid_tags = 1;
+    foreach (tagged_count[lane, tag]) tagged_count[lane][tag] = 0;
+
+    // Before the first bx_start: clusters with a Y map, then with an X map
+    for (int i = 0; i < 4; i++) begin
+      p = pause_plan(i);
+      if (i == 1) begin
+        p.x_valid = 1;
+        p.x_plane = 1;
+        p.x_hits = random_map();
+      end
+      directed.push_back(p);
+    end
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (12) @(posedge clk_core);
+    read_word(ADDR_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %08h after a Y map before the first bx_start", value));
+    p = pause_plan(4);
+    p.x_valid = 1;
+    p.x_plane = 0;
+    p.x_hits = random_map();
+    directed.push_back(p);
+    traffic_on = 1;
+    while (directed.size() > 0) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (12) @(posedge clk_core);
+    read_word(ADDR_STATUS, value);
+    if (value != 32'h2) fail($sformatf("STATUS reads %08h after an X map before the first bx_start, expected PLANE alone", value));
+    for (int tag = 0; tag < 5; tag++) check_tag(tag, 1, 0, {9'd0, 9'd0, 5'd31}, $sformatf("%0d before the first bx_start", tag));
+
+    // Regular crossings, then a pause of six cycles with clusters
+    traffic_on = 1;
+    run_crossings(20);
+    for (int i = 0; i < 6; i++) directed.push_back(pause_plan(5 + i));
+    while (directed.size() > 0) @(posedge clk_core);
+    run_crossings(12);
+    for (int tag = 5; tag < 11; tag++) check_tag(tag, 1, 0, {9'd0, 9'd0, 5'd31}, $sformatf("%0d in a pause in bx_start", tag));
+
+    // A long pause in which lane 1 is disabled and enabled again
+    for (int i = 0; i < 80; i++) directed.push_back(pause_plan(-1));
+    repeat (10) @(posedge clk_core);
+    write_word(ADDR_CONTROL, 32'h1);
+    fabric_idle(4);
+    write_word(ADDR_CONTROL, 32'h3);
+    while (directed.size() > 0) @(posedge clk_core);
+    run_crossings(20);
+    stop_traffic();
+  endtask
+
   // Stimulus settings that a scenario starts from
   function automatic void stimulus_defaults();
     bx_stuck = 0;
     calo_percent = 100;
+    single_percent = 0;
+    single_alternate = 0;
+    avoid_tags = 0;
     electron_percent = 70;
     busy_percent = 8;
     row_runs_percent = 55;
@@ -2817,6 +3099,9 @@ module pset_tb;
         "short_crossing": test_short_crossing();
         "triple_start": test_triple_start();
         "stuck_start": test_stuck_start();
+        "free_pair": test_free_pair();
+        "double_start_write": test_double_start_write();
+        "no_crossing": test_no_crossing();
         default: fail({"unknown test ", scenarios[i]});
       endcase
     end
