@@ -183,12 +183,35 @@ $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 PSET_ECO ?= off
 export PSET_ECO
 ECO_TCL := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
+ECO_ROUTE_TCL := flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
 ANTENNA_TCL := flow/scripts/antenna.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
+
+# An ECO stage that routes runs again, up to six times in all, while its
+# route stops with DRT-1231 on a pin of a net that kept its wires. Each
+# such pin goes into the stage's reroute list, whose nets lose their wires
+# in the next attempt (unroute_listed_pins in scripts/eco_common.tcl).
+# $(1) names the stage's log and list, $(2) is its command.
+define eco_attempts
+	@mkdir -p $(LOGS) $(OUT)/reports
+	rm -f $(OUT)/reports/$(1)_reroute.txt $(LOGS)/$(1).log
+	for attempt in 1 2 3 4 5 6; do \
+		PSET_REROUTE=$(OUT)/reports/$(1)_reroute.txt $(2) 2>&1 | tee $(LOGS)/$(1)_attempt.log; \
+		status=$${PIPESTATUS[0]}; \
+		cat $(LOGS)/$(1)_attempt.log >> $(LOGS)/$(1).log; \
+		[ $$status -eq 0 ] && exit 0; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/$(1)_attempt.log); \
+		[ -n "$$pins" ] || exit $$status; \
+		echo "$$pins" >> $(OUT)/reports/$(1)_reroute.txt; \
+		echo "$(1), attempt $$attempt: DRT-1231 on $$pins, the stage runs again"; \
+	done; \
+	exit 1
+endef
+
 $(OUT)/eco.stamp: $(FINAL)/5_2_route.odb FORCE
 	$(call stamp,$(FINAL)/5_2_route.odb $(COMMON_TCL) $(ECO_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
 
-$(FINAL)/5_3_repaired.odb: $(OUT)/eco.stamp
-	@mkdir -p $(OUT)/reports
+$(FINAL)/5_3_unrouted.odb: $(OUT)/eco.stamp
+	@mkdir -p $(OUT)/reports $(LOGS)
 	if [ "$(PSET_ECO)" = on ]; then \
 		PSET_IN=$(FINAL)/5_2_route.odb PSET_EXTRACT=$(OUT)/reports/eco_before \
 			$(OPENROAD) flow/scripts/extract.tcl || exit 1; \
@@ -196,12 +219,19 @@ $(FINAL)/5_3_repaired.odb: $(OUT)/eco.stamp
 	PSET_IN=$(FINAL)/5_2_route.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee -a $(LOGS)/eco.log
 
+$(OUT)/eco_route.stamp: $(FINAL)/5_3_unrouted.odb FORCE
+	$(call stamp,$(FINAL)/5_3_unrouted.odb $(COMMON_TCL) $(ECO_ROUTE_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
+
+$(FINAL)/5_3_repaired.odb: $(OUT)/eco_route.stamp
+	$(call eco_attempts,eco_route,PSET_IN=$(FINAL)/5_3_unrouted.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
+		$(OPENROAD) flow/scripts/eco_route.tcl)
+
 $(OUT)/antenna.stamp: $(FINAL)/5_3_repaired.odb FORCE
 	$(call stamp,$(FINAL)/5_3_repaired.odb $(COMMON_TCL) $(ANTENNA_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/antenna.stamp
-	PSET_IN=$(FINAL)/5_3_repaired.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
-		$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
+	$(call eco_attempts,antenna,PSET_IN=$(FINAL)/5_3_repaired.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \
+		$(OPENROAD) flow/scripts/antenna.tcl)
 
 # Clock and routing reports
 clock-report: $(OUT)/cts.odb

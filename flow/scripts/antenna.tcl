@@ -6,27 +6,7 @@ eco_open 1
 
 remove_fillers
 global_route_setup
-
-# Removes the wires of every net under the trunk rule, so that the round's
-# detailed route draws them again from their guides. A detailed route on
-# the repaired database, written and read again, found 34 markers before
-# any change (27 min-area and 6 min-width, all on trunk nets) and lost the
-# connection of ten trunk nets and the fabric clock's port-buffer net by the
-# end of its third iteration (DRT-0206), though the session that had routed
-# that database ended clean; the first antenna round stopped the same way.
-# With the trunk nets' wires removed first, the same route drew them again
-# and ran five iterations (979, 74, 41, 22, 22 and 7 markers) without the
-# error (r18).
-proc unroute_trunk {rule} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq $rule && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "$count trunk nets unrouted, to be routed again from their guides"
-}
+unroute_listed_pins
 
 # Nets that the antenna check's report names; a name that the database
 # does not hold stops the stage

@@ -100,6 +100,60 @@ proc route_changes {trunk_rule reports prefix {capped 0}} {
   return $markers
 }
 
+# Removes the wires of every net under the trunk rule, so that the round's
+# detailed route draws them again from their guides. A detailed route on
+# the repaired database, written and read again, found 34 markers before
+# any change (27 min-area and 6 min-width, all on trunk nets) and lost the
+# connection of ten trunk nets and the fabric clock's port-buffer net by the
+# end of its third iteration (DRT-0206), though the session that had routed
+# that database ended clean; the first antenna round stopped the same way.
+# With the trunk nets' wires removed first, the same route drew them again
+# and ran five iterations (979, 74, 41, 22, 22 and 7 markers) without the
+# error (r18).
+proc unroute_trunk {rule} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq $rule && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "$count trunk nets unrouted, to be routed again from their guides"
+}
+
+# Nets of the pins that stopped an earlier attempt of the stage
+# An incremental detailed route keeps the wires of the nets that the ECO
+# left alone, and stops with DRT-1231 where such wires touch a pin inside a
+# worker's box that holds none of the pin's access points. In r22 it did so
+# 70 s into its first iteration on the RESET_B pin of
+# u_lane1/u_score/weighted_y[29], a flop that the repair had not touched:
+# the pin reaches 55 nm past x = 1255.80 um, the edge of the first
+# iteration's boxes of seven 6.9 um gcells, and both its access points lie
+# west of that edge. The stage's make rule collects such pins in
+# PSET_REROUTE and runs the stage again, and their nets lose their wires
+# here, so that the route draws them again from their guides.
+proc unroute_listed_pins {} {
+  if {![info exists ::env(PSET_REROUTE)] || ![file exists $::env(PSET_REROUTE)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set channel [open $::env(PSET_REROUTE)]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$pin, named by an earlier attempt, is not a pin of the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "[$net getName] unrouted, for the pin $pin"
+  }
+}
+
 # Guides of rerouted nets
 # A global route after a change draws each net it reroutes again on a map
 # that the routed nets already fill, and sends many on long detours (eco.tcl
