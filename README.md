@@ -163,11 +163,15 @@ minutes on 4 threads (42 minutes for commit d7eb8f1, with a repair run on
 10 threads sharing the machine), and CI's own run of d7eb8f1 took 32
 minutes. Side by side they took 22 minutes on 3 threads for commit
 77c6b55 with the same repair run beside them, against a goal of about 20.
-A clean clone of commit 25e10ba, whose bench had fifteen scenarios (now
-eighteen), took 24 minutes on 4 threads. Most of the function part is sign-off's
-Verilator build of the bench and its mutant runs.
+A clean clone of commit 25e10ba, whose bench had fifteen scenarios, took
+24 minutes on 4 threads. With eighteen, a clean clone of commit 9ef5075
+took 32 minutes on 4 threads, beside a routed ECO on 14. Most of the
+function part is sign-off's Verilator build of the bench and its mutant
+runs. Synthesis runs as one job inside the flow's make, since the flow's
+rule for the netlist and its SDC is not a grouped target and, under
+`make ci`'s parallel jobs, ran Yosys twice at once on the same files.
 
-Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair), `make eco` (its antenna rounds and fill), `make gds`,
+Other targets: `make place`, `make cts`, `make route`, `make repair` (the routed ECO's repair and its route), `make eco` (its antenna rounds and fill), `make gds`,
 `make handoff`, `make port-report`, `make signoff` (every stage, the hand-off views, the whole
 sign-off and the design checks),
 `make design-checks`, `make picture`, `make routed-picture`, `make congestion-picture` and `make check`.
