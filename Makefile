@@ -226,8 +226,14 @@ $(FINAL)/5_3_repaired.odb: $(OUT)/eco_route.stamp
 	$(call eco_attempts,eco_route,PSET_IN=$(FINAL)/5_3_unrouted.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/eco_route.tcl)
 
+# Antenna rounds of the ECO, each a repair and a detailed route; every
+# route but the last is capped (scripts/antenna.tcl says why one is the
+# default)
+PSET_ANTENNA_ROUNDS ?= 1
+export PSET_ANTENNA_ROUNDS
+
 $(OUT)/antenna.stamp: $(FINAL)/5_3_repaired.odb FORCE
-	$(call stamp,$(FINAL)/5_3_repaired.odb $(COMMON_TCL) $(ANTENNA_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO))
+	$(call stamp,$(FINAL)/5_3_repaired.odb $(COMMON_TCL) $(ANTENNA_TCL) $(CONSTRAINTS) $(SRAM_VIEWS),$(PSET_ECO) $(PSET_ANTENNA_ROUNDS))
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.def &: $(OUT)/antenna.stamp
 	$(call eco_attempts,antenna,PSET_IN=$(FINAL)/5_3_repaired.odb PSET_OUT=$(FINAL)/6_final.odb PSET_REPORTS=$(OUT)/reports \

@@ -1,4 +1,4 @@
-# pset routed ECO, second stage: antenna rounds on the repaired route, then fill
+# pset routed ECO, third stage: antenna rounds on the repaired route, then fill
 # The repair before it is eco.tcl; both stages pass their database on
 # unchanged with PSET_ECO off or on a dirty route (eco_common.tcl).
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -32,24 +32,33 @@ proc antenna_nets_of {report} {
 
 # Antennas
 # New and rerouted long nets can break the antenna rule again, so repair and
-# routing repeat until the check is clean, at most three times. The repair
-# keeps every placed cell where it is and places only the diodes.
-# The routes of the first two rounds stop after a few iterations
-# (route_changes), since the next round's route goes on from their wires:
-# their tails of iterations would be spent on wires that the next round's
+# routing repeat until the check is clean, at most PSET_ANTENNA_ROUNDS
+# times. The repair keeps every placed cell where it is and places only
+# the diodes.
+# Every round's route but the last stops after a few iterations
+# (route_changes), since the next round's route goes on from its wires:
+# its tail of iterations would be spent on wires that the next round's
 # diodes and trunk rerouting change again. The repair stage's route is
-# capped for the same reason, so the third round's route, which runs to its
-# end, is the only one whose tail is spent. In r18 a round's route took
-# 3,104 s for six iterations on 6 threads and left 534 markers, and the
-# check on it then found 36 nets over the ratio, of 167 before the round.
-# A round that finds no net over the ratio after a capped route still
-# routes, with no repair, so that the stage always ends on an uncapped
-# route.
-set capped_rounds 2
+# capped for the same reason, so the last round's route, which runs to its
+# end, is the only one whose tail is spent. A round that finds no net over
+# the ratio after a capped route still routes, with no repair, so that the
+# stage always ends on an uncapped route.
+# PSET_ANTENNA_ROUNDS is 1 by default. Each later round added diodes
+# around nets that the earlier ones had already repaired, and its route
+# ended with more markers than the one before: 486, 1,042 and 1,558 after
+# six iterations in r19, and in r22 307 and 872 after six, then 1,005
+# after 18 iterations of the third round's uncapped route, which had not
+# gone below 986 for eight of them. Most of those lay in the south band
+# under the lower-left delay SRAM (1,064, 534 and 381 diodes for 182, 41
+# and 33 nets).
+set rounds $::env(PSET_ANTENNA_ROUNDS)
+if {![string is integer -strict $rounds] || $rounds < 1} {
+  error "PSET_ANTENNA_ROUNDS is $rounds, not a whole number of rounds from 1"
+}
 set antenna_nets -1
 # The repair stage's route was capped, so its wires are still to be finished
 set route_open 1
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $rounds} {incr round} {
   set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
   puts "antenna round $round: $antenna_nets nets over the ratio"
   if {$antenna_nets == 0 && !$route_open} {
@@ -75,15 +84,15 @@ for {set round 0} {$round < 3} {incr round} {
     check_placement
   }
   unroute_trunk $trunk_rule
-  set route_open [expr {$round < $capped_rounds}]
+  set route_open [expr {$round < $rounds - 1}]
   route_changes $trunk_rule $reports antenna_$round $route_open
 }
 if {$route_open} {
   error "the antenna rounds ended on a capped detailed route"
 }
 # The check of a round that ran to the end follows that round's route, so
-# only the third round's route is checked here
-if {$round == 3} {
+# only the last round's route is checked here
+if {$round == $rounds} {
   set antenna_nets [check_antennas -report_file [file join $reports eco_antenna.rpt]]
   puts "after the antenna rounds: $antenna_nets nets over the ratio"
 }
