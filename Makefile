@@ -175,12 +175,14 @@ $(FINAL)/5_2_route.odb: $(OUT)/route.stamp
 	PSET_IN=$(OUT)/cts.odb PSET_OUT=$@ PSET_REPORTS=$(OUT)/reports \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Routed ECO: repair on extracted parasitics, then antennas and fill
-# PSET_ECO=on runs both stages; off passes the routed database on
-# unchanged. The repair's parasitics come from an extraction run of their
-# own (scripts/extract.tcl says why). The repaired route is saved between
-# the stages, so that a change to the antenna rounds redoes only them.
-PSET_ECO ?= off
+# Routed ECO: repair on extracted parasitics, its route, then antennas and
+# fill. PSET_ECO=on (the default) runs the stages; off passes the routed
+# database on unchanged. The setting is part of each stage's stamp, so a
+# later make with the other setting redoes the stages. The repair's
+# parasitics come from an extraction run of their own (scripts/extract.tcl
+# says why). Each stage saves its database, so that a change to a later
+# stage redoes only that one.
+PSET_ECO ?= on
 export PSET_ECO
 ECO_TCL := flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
 ECO_ROUTE_TCL := flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl flow/scripts/guides.tcl
