@@ -9,13 +9,12 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is the 30% outline of runs r11 to r21. The
-committed views are those of run r21, a clean route of the current RTL
-and clock trees, and its sign-off figures are in the README's table and in
-``runs/r21_route.rst``. The port slacks of the hand-off views and a few
-other figures are still those of run r13, and are marked so. The block is
-**not signed off**, and the items under `Open items`_ are still to be
-closed.
+The floorplan described here is the 30% outline of runs r11 to r22. The
+committed views are those of run r22, the routed ECO on r21's clean route
+of the current RTL and clock trees, and its sign-off figures are in the
+README's table and in ``runs/r22_eco.rst``. A few figures are still those
+of run r13, and are marked so. The block is **not signed off**, and the
+items under `Open items`_ are still to be closed.
 
 Outline
 -------
@@ -301,7 +300,7 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r13 every port path meets its budget at ss, tt and ff (see `Routed
+In r22 every port path meets its budget at ss, tt and ff (see `Routed
 figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
@@ -412,15 +411,13 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-The figures below come from run r21 (``runs/r21_route.rst``), the RTL of
-commit b061fea through the flow of commit a275080 to a clean route, and
-from its whole sign-off run, unless their source says otherwise. The port
-slacks marked "r13 hand-off" were read from r13's hand-off views, one
-corner in a session (``make port-report``, with the hand-off SDC and each
-corner's SPEF), and have not been redone since; r13 was a dirty route
-capped at eight detailed-route iterations, with the clock trees of that
-time. Figures that rest on the SRAMs' typical-only Liberty views are
-marked as estimates.
+The figures below come from run r22 (``runs/r22_eco.rst``), the RTL of
+commit b061fea through the flow of commit a275080 to r21's clean route,
+then the routed ECO of commit c1e2236, and from its whole sign-off run,
+unless their source says otherwise. The port slacks marked "r22 hand-off"
+were read from r22's hand-off views, one corner in a session (``make
+port-report``, with the hand-off SDC and each corner's SPEF). Figures that
+rest on the SRAMs' typical-only Liberty views are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -440,40 +437,41 @@ marked as estimates.
      - 1.217 ns at ss, 0.671 ns at tt, 0.444 ns at ff
      - r21 sign-off
    * - insertion delay in the model, rising edge, ss with derates and max RC
-     - ``clk_core`` 2.281 to 3.349 ns, ``clk_fabric`` 0.957 to 1.214 ns
-     - r21 hand-off model
+     - ``clk_core`` 2.266 to 3.348 ns, ``clk_fabric`` 0.967 to 1.213 ns
+     - r22 hand-off model
    * - ``clk_core`` arrival at ss with max RC, earliest and latest sink,
        mean (limit 3.5 ns at the latest)
-     - 2.777 ns, 3.457 ns, mean 3.056 ns
-     - r21, ``make check-clock``
+     - latest 3.455 ns (r21: earliest 2.777 ns, latest 3.457 ns, mean
+       3.056 ns)
+     - r22, ``make check-clock``
    * - clock-pin slew at tt (limit 150 ps)
-     - 158.37 ps, 8 of 5,033 pins over
-     - r21 sign-off
+     - met; r21 had 158.37 ps on 8 of 5,033 pins, behind one clock-gate
+       net that the routed ECO buffered
+     - r22 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 89.5% of 33,857 um
-     - r21, ``make check-trunk``
+     - 87.7% of 32,973 um
+     - r22, ``make check-trunk``
    * - setup at ss
-     - -1.902 ns in func, 105 of 11,517 endpoints, 97 of them behind one
-       detoured net in lane 0's window logic (estimate); -0.076 ns in
-       shift on one fabric read-data register
-     - r21 sign-off
+     - +0.048 ns, the worst of both modes (estimate)
+     - r22 sign-off
    * - hold
-     - +0.462 ns at ss, +0.176 ns at tt, +0.076 ns at ff
-     - r21 sign-off
+     - +0.051 ns, the worst of both modes and all corners; in func
+       +0.234 ns at ss, +0.122 ns at tt, +0.073 ns at ff
+     - r22 sign-off
    * - worst input setup slack at ss
-     - strip +3.458 ns, calorimeter +2.916 ns, AHB-Lite +8.108 ns,
-       ``scan_in`` +0.906 ns
-     - r13 hand-off
+     - strip +4.492 ns, calorimeter +3.018 ns, AHB-Lite +8.039 ns,
+       ``scan_in`` +2.807 ns
+     - r22 hand-off
    * - worst output setup slack at ss
-     - candidates +4.786 ns, AHB-Lite +8.499 ns, ``scan_out`` +2.411 ns
-     - r13 hand-off
+     - candidates +4.464 ns, AHB-Lite +8.464 ns, ``scan_out`` +2.529 ns
+     - r22 hand-off
    * - worst input hold slack at ff
-     - strip +0.177 ns, calorimeter +0.205 ns, AHB-Lite +0.169 ns,
-       ``scan_in`` +0.157 ns
-     - r13 hand-off
+     - strip +0.234 ns, calorimeter +0.203 ns, AHB-Lite +0.152 ns,
+       ``scan_in`` +0.206 ns
+     - r22 hand-off
    * - worst output hold slack at ff
-     - candidates +0.210 ns, AHB-Lite +0.267 ns, ``scan_out`` +0.262 ns
-     - r13 hand-off
+     - candidates +0.262 ns, AHB-Lite +0.268 ns, ``scan_out`` +0.477 ns
+     - r22 hand-off
    * - power, workload at tt
      - 135.3 mW (estimate)
      - r21 sign-off
@@ -497,20 +495,20 @@ Open items
    * - item
      - figure and state
    * - antennas
-     - 189 nets over the antenna ratio (r21); DRC (236 KLayout rules) and
-       LVS are clean and the detailed route ended with no marker (r21)
+     - 42 nets over the antenna ratio, most into SRAM pins of the lanes'
+       tables (r22); DRC and LVS are clean and the detailed route ended
+       with no marker (r22)
    * - setup inside the block
-     - -1.902 ns at ss in func on 105 endpoints, and -0.076 ns at ss in
-       shift on one (r21, estimate); hold passes at ss, tt and ff
+     - met in both modes at every corner (r22, estimate)
    * - clock trees
-     - clock-pin slew 158.37 ps at tt against 150 ps (8 pins), trunk on met4
-       and met5 89.5% against 95% (r21); the insertion delay (3.457 ns
-       against 3.5 ns at ss with max RC) and the port-register skew
-       (0.199 ns against 0.5 ns) pass (r21)
+     - trunk on met4 and met5 87.7% against 95%, and the routed ECO's
+       clock-pin-slew buffer net without the trunk rule (r22); the insertion
+       delay (3.455 ns against 3.5 ns at ss with max RC), the clock-pin slew
+       and the port-register skew pass (r22)
    * - slew and capacitance
-     - 3,349 pins over 0.9 ns and 118 over their capacitance limit at ss
-       (r21); the routed ECO that would repair them and the four items
-       above has not yet ended a run (``runs/r19_eco.rst``)
+     - 1,196 pins over 0.9 ns and 21 over their capacitance limit at ss,
+       mostly SRAM pins, after one routed ECO round (r22,
+       ``runs/r22_eco.rst``)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.112 mm2 against the goal of 3.903 mm2

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r21). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r22). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -224,3 +224,12 @@ their figures with it.
      - 242 tracks by the congestion report after the trees
      - 0 router markers after twelve iterations; DRC and LVS clean; latest clk_core sink 3.457 ns (max RC)
      - 501,782 at sign-off
+   * - r22 routed ECO on r21's route
+     - b061fea RTL, a275080 flow to routing; 9ef5075, 2e91d38 and c1e2236 ECO
+     - the routed ECO to a clean route with one antenna round, GDS, hand-off views, whole sign-off run, design checks (``r22_eco.rst``)
+     - -1.902 before; -0.164 after the repair's route; +0.050 after the antenna stage; +0.048 at sign-off (worst of both modes)
+     - -80.248 before; -0.186 after the repair's route; 0 after the antenna stage; 0 at sign-off
+     - +0.051 at sign-off
+     - as r21
+     - repair's route 310 markers after iteration 6 (DRT-1231 once, net unrouted, stage run again); three antenna rounds 307, 872 and 1,005 markers (stopped); one round 0 markers after 48 iterations, 42 antenna nets; DRC and LVS clean; latest clk_core sink 3.455 ns (max RC)
+     - 508,055 at sign-off

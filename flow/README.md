@@ -121,7 +121,7 @@ The global router also cuts through the notch, whose obstructions block every la
 
 ## Routed ECO
 
-`scripts/eco.tcl` repairs the routed database on extracted parasitics, which `scripts/extract.tcl` writes in a run of its own first. A route that the detailed router left with violations (a non-empty `route_drc.rpt`) is passed on unchanged, since each incremental route on such a database reruns the whole detailed route; overflow that the global route left and the detailed router cleared does not count. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked before the repair. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. The nets that the repair changes are estimated from placement (Steiner trees with the kit's wire RC), while the unchanged ones keep the extracted parasitics; with no source set, the resizer used wire load models for the changed nets, and r18's first repair left setup at ss at -1.711 ns after its route, against -0.433 ns before (`runs/r18_eco.rst`). A detailed placement with every cell locked comes first, since the source needs the placer's grid. Clock nets with a register clock pin above 0.240 ns at the slow corner (about 140 ps at the typical corner, which sign-off judges) get a clock buffer at their sinks' centre before the repair. Each net whose cells were added, resized or moved, and each net that gained or lost a pin, loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. That global route draws each net again on a map that the routed nets already fill, and sent many on long detours over met1 and met2 (in r19, a net whose driver had only been resized went from 1,677 um of guides to 5,437 um and from 0.323 to 0.696 pF, and setup at ss fell to -1.501 ns), so each rerouted net then gets its guides from the routing stage back: alone where its pins all lie in gcells that they cover, and with the new route's guides added where legalization moved a pin out of them; a new net that a buffer split off an old one takes the old net's guides beside the new route's (`keep_guides` in `scripts/eco_common.tcl`; `runs/r19_eco.rst`; this last part has not yet run in the stage). The antenna rounds do the same for the nets that gain diodes. In the second stage, antennas are checked and repaired, with a detailed route after each round, up to three rounds. The repair's detailed route and the first two rounds' routes stop after iteration 6 (seven iterations; the router counts from 0), and only the third round's route runs to its end, since each later route goes on from the earlier wires and draws the trunk and the diode nets again; in r18 the repair's route alone had spent about three hours on 8 threads and still held 199 markers. Every route names its end iteration (64 when uncapped), since the router keeps the last one that it was given: in r19 the third round's route, called without it after two capped ones, stopped after iteration 6 with 1,558 markers. Each detailed route writes a marker report every fourth iteration (`eco_drc.rpt-N.rpt`, and `antenna_R_drc.rpt-N.rpt` in antenna round R) and prints its time and the markers left. Fillers and the supply connections close the second stage. Slack and electrical violations are reported on the parasitics before the repair, on a fresh extraction after it, and on one at the end of the second stage. For legalization, the cells that the repair resized are set free with the new ones (locked with the rest, they left 334 overlaps in r16), and so are the unchanged cells, well taps apart, in the 10 um squares around each new or resized cell. With only the changed cells free, r17's legalization carried upsized buffers up to 167 um along the packed channel between lane 1's tables, and the detailed route stalled near 800 markers at that table's corner; with the neighbours free it had 183 after ten iterations, against 818 after nine, and none after seventeen (`runs/r17_eco.rst`). The stage is off by default (`PSET_ECO=off` passes the routed database on unchanged) since its first run on a clean route, r16's, failed in its own detailed route: the router stopped with DRT-1010 (non-orthogonal wire) on 97 nets that the ECO had not touched. The cause was the extraction in the stage's own session: `extract_parasitics` puts every wire in its own order, and the router misreads some of the reordered paths (`runs/r16_route.rst`). With the extraction in a run of its own, the runs that followed read the database without the error. In r17 the repair's detailed route ended clean after 17 iterations (96 minutes), but the first antenna round's repair, with three iterations, dropped 1,588 diodes and 11 jumpers into the routed block, and its detailed route counted 30,624 markers after its first iteration; the run was stopped. On a detailed route the repair warns that it should make one iteration (GRT-0121), so each round now makes one, and the stage's rounds, each with a detailed route, take the place of the repair's own iterations. The ECO is three stages: `scripts/eco.tcl` writes the repaired placement with its guides (`5_3_unrouted.odb`), `scripts/eco_route.tcl` routes it and reports its timing on a fresh extraction (`5_3_repaired.odb`; both make up target `repair`), and `scripts/antenna.tcl` runs the antenna rounds and the fill on it (target `eco`), so that a change to a later stage redoes only that stage; the procedures they share are in `scripts/eco_common.tcl`. An incremental detailed route stops with DRT-1231 where the kept wires of a net touch one of its pins inside a worker's box that holds none of the pin's access points. In r22 the repair's route stopped so 70 s in, on the RESET_B pin of a flop that the repair had not touched, which reaches 55 nm past the edge of a box of the first iteration. The make rules of the two routing stages therefore run a stage again, up to six times, with the net of each such pin unrouted before its route. Antenna repair places only the diodes and keeps every other cell where it is. Before each round's detailed route the trunk nets lose their wires and are drawn again from their guides: in r18 a detailed route on the repaired database, written and read again, found 34 markers on trunk nets before any change and stopped with DRT-0206 (pins no longer reached on ten trunk nets and the fabric clock's port-buffer net) at the end of its third iteration, with or without an antenna repair, though the session that routed that database had ended clean; with the trunk nets' wires removed first it ran five iterations without the error (`runs/r18_eco.rst`). In r19 the whole stage ran with it, three rounds without DRT-0206 (160, 46 and 31 nets over the ratio, 24 after them), but its last route stopped early as said above. The ECO stays off until a run ends clean.
+`scripts/eco.tcl` repairs the routed database on extracted parasitics, which `scripts/extract.tcl` writes in a run of its own first. A route that the detailed router left with violations (a non-empty `route_drc.rpt`) is passed on unchanged, since each incremental route on such a database reruns the whole detailed route; overflow that the global route left and the detailed router cleared does not count. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked before the repair. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. The nets that the repair changes are estimated from placement (Steiner trees with the kit's wire RC), while the unchanged ones keep the extracted parasitics; with no source set, the resizer used wire load models for the changed nets, and r18's first repair left setup at ss at -1.711 ns after its route, against -0.433 ns before (`runs/r18_eco.rst`). A detailed placement with every cell locked comes first, since the source needs the placer's grid. Clock nets with a register clock pin above 0.240 ns at the slow corner (about 140 ps at the typical corner, which sign-off judges) get a clock buffer at their sinks' centre before the repair. Each net whose cells were added, resized or moved, and each net that gained or lost a pin, loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. That global route draws each net again on a map that the routed nets already fill, and sent many on long detours over met1 and met2 (in r19, a net whose driver had only been resized went from 1,677 um of guides to 5,437 um and from 0.323 to 0.696 pF, and setup at ss fell to -1.501 ns), so each rerouted net then gets its guides from the routing stage back: alone where its pins all lie in gcells that they cover, and with the new route's guides added where legalization moved a pin out of them; a new net that a buffer split off an old one takes the old net's guides beside the new route's (`keep_guides` in `scripts/eco_common.tcl`; `runs/r19_eco.rst`; this last part has not yet run in the stage). The antenna rounds do the same for the nets that gain diodes. In the antenna stage, antennas are checked and repaired, with a detailed route after each round, for `PSET_ANTENNA_ROUNDS` rounds (one by default). The repair's detailed route and every round's route but the last stop after iteration 6 (seven iterations; the router counts from 0), and only the last round's route runs to its end, since each later route goes on from the earlier wires and draws the trunk and the diode nets again; in r18 the repair's route alone had spent about three hours on 8 threads and still held 199 markers. Every route names its end iteration (64 when uncapped), since the router keeps the last one that it was given: in r19 the third round's route, called without it after two capped ones, stopped after iteration 6 with 1,558 markers. Each detailed route writes a marker report every fourth iteration (`eco_drc.rpt-N.rpt`, and `antenna_R_drc.rpt-N.rpt` in antenna round R) and prints its time and the markers left. Fillers and the supply connections close the antenna stage. Slack and electrical violations are reported on the parasitics before the repair, on a fresh extraction after its route, and on one at the end of the antenna stage. For legalization, the cells that the repair resized are set free with the new ones (locked with the rest, they left 334 overlaps in r16), and so are the unchanged cells, well taps apart, in the 10 um squares around each new or resized cell. With only the changed cells free, r17's legalization carried upsized buffers up to 167 um along the packed channel between lane 1's tables, and the detailed route stalled near 800 markers at that table's corner; with the neighbours free it had 183 after ten iterations, against 818 after nine, and none after seventeen (`runs/r17_eco.rst`). The stage's first run on a clean route, r16's, failed in its own detailed route: the router stopped with DRT-1010 (non-orthogonal wire) on 97 nets that the ECO had not touched. The cause was the extraction in the stage's own session: `extract_parasitics` puts every wire in its own order, and the router misreads some of the reordered paths (`runs/r16_route.rst`). With the extraction in a run of its own, the runs that followed read the database without the error. In r17 the repair's detailed route ended clean after 17 iterations (96 minutes), but the first antenna round's repair, with three iterations, dropped 1,588 diodes and 11 jumpers into the routed block, and its detailed route counted 30,624 markers after its first iteration; the run was stopped. On a detailed route the repair warns that it should make one iteration (GRT-0121), so each round now makes one, and the stage's rounds, each with a detailed route, take the place of the repair's own iterations. The ECO is three stages: `scripts/eco.tcl` writes the repaired placement with its guides (`5_3_unrouted.odb`), `scripts/eco_route.tcl` routes it and reports its timing on a fresh extraction (`5_3_repaired.odb`; both make up target `repair`), and `scripts/antenna.tcl` runs the antenna rounds and the fill on it (target `eco`), so that a change to a later stage redoes only that stage; the procedures they share are in `scripts/eco_common.tcl`. An incremental detailed route stops with DRT-1231 where the kept wires of a net touch one of its pins inside a worker's box that holds none of the pin's access points. In r22 the repair's route stopped so 70 s in, on the RESET_B pin of a flop that the repair had not touched, which reaches 55 nm past the edge of a box of the first iteration. The make rules of the two routing stages therefore run a stage again, up to six times, with the net of each such pin unrouted before its route. Antenna repair places only the diodes and keeps every other cell where it is. Before each round's detailed route the trunk nets lose their wires and are drawn again from their guides: in r18 a detailed route on the repaired database, written and read again, found 34 markers on trunk nets before any change and stopped with DRT-0206 (pins no longer reached on ten trunk nets and the fabric clock's port-buffer net) at the end of its third iteration, with or without an antenna repair, though the session that routed that database had ended clean; with the trunk nets' wires removed first it ran five iterations without the error (`runs/r18_eco.rst`). In r19 the whole stage ran with it, three rounds without DRT-0206 (160, 46 and 31 nets over the ratio, 24 after them), but its last route stopped early as said above. r22, on r21's route, was the first ECO to end on a clean route, with one antenna round, and the ECO has been on by default since (`PSET_ECO=off` passes the routed database on unchanged; `runs/r22_eco.rst`).
 
 ## GDS
 
