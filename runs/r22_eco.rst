@@ -170,7 +170,9 @@ The design checks pass apart from the trunk: 87.7% of 33.0 mm on met4 and
 met5 (r21 89.5%), the ECO's clock-pin-slew buffer net
 (``clk_pin_slew_net_013222``) without the trunk rule, and 15 nets with
 wire above met4. The clock insertion delay is 3.455 ns at ss with max RC.
-The whole run was not repeated with the two rows removed.
+With the two rows removed, ``signoff run signoff/pset.toml -j 14 --only
+slack,clocks`` passed slack (48 of 48 items) and clocks (16 of 16). The
+whole run was not repeated.
 
 Not done: a second repair round on r22's electrical misses, and a
 ``repair_tie_fanout`` step for the delay line's shared tie net.

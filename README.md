@@ -30,7 +30,8 @@ CHAINS_EXPECTED=1` (record: `runs/r22_eco.rst`). The block is **not signed
 off**. The whole run ended in SIGNOFF FAIL, since
 slack and clocks now pass and their pending rows had to go: 25 checks
 passed, and antenna, electrical and goals are open, each listed in
-`signoff/pending` (those two rows are removed), as are the project's own
+`signoff/pending` (those two rows are removed; slack and clocks then
+passed alone with `--only slack,clocks`), as are the project's own
 misses.
 
 | target | limit | measured | run |
@@ -44,12 +45,12 @@ misses.
 | latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r22, bench (all runs) |
 | line and branch coverage | 90% | 99.32% and 99.11% in r21's run of fifteen scenarios; r22's run of eighteen passed the limit, its percentages not read out | r21, r22, `signoff` coverage |
 | mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20; r22's run passed with the same two survivors (3 and 30) | r21, r22, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 2 of 2: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:146` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period); the `abandoned` proof of `pset_cdc_handshake.sv:155` also holds | r21, `make check-mutants` |
+| surviving mutants proved equivalent | each one | 2 of 2: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:146` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period); the `abandoned` proof of `pset_cdc_handshake.sv:155` also holds | r22, `make check-mutants` |
 | timing exceptions match their reasons | each one | all ten, in both modes | r22, `make check-exceptions` |
 | cells | about 35,000 (locked size 70,000) | 55,788 synthesized | r22 |
 | starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r13, project check |
 | die area (bounding box) | <= 3.903 mm2 | 4.112 mm2, 2168.90 x 1895.84 um (miss, listed as pending) | r22, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r21, `make check-scan` |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r22, `make check-scan` |
 | clock insertion delay, ss with max RC | <= 3.5 ns | 3.455 ns at the latest sink (r21 3.457 ns) | r22, `make check-clock` |
 | clock-pin slew, tt | <= 150 ps | met at sign-off, after the ECO buffered the one clock-gate net behind r21's eight pins over (r21 158.37 ps) | r22, `signoff` clocks |
 | port-register skew, ss | <= 0.5 ns | met at sign-off (r21 0.199 ns) | r22, `signoff` clocks |
