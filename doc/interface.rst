@@ -261,7 +261,7 @@ the lower X index (position in the kept X list) and then to the lower Y
 index. A pair is found when at least one X and one Y cluster are kept.
 
 Each cluster uses one configuration throughout, namely the values of
-``CONTROL``, ``WEIGHTS`` and ``PENALTY`` that hold in the crossing in which
+``CONTROL``, ``WEIGHTS`` and ``PENALTY`` that hold in the cycle in which
 the cluster is registered.
 
 .. list-table:: Candidate word
@@ -419,12 +419,14 @@ Where two requests meet on one address or resource, the outcome is as below.
        after the cluster's pin register.
    * - ``MASK``, ``CONTROL``, ``WEIGHTS`` or ``PENALTY`` write against the
        crossing boundary
-     - The core performs the write at the edge that registers the first
-       cycle of a crossing. The new value applies to that whole crossing and
-       to every later one, and never to part of a crossing. When
-       ``bx_start`` is high in two cycles in a row (a framing fault), a
-       waiting write is performed at the end of the second of them, and can
-       then apply from that crossing's second cycle.
+     - The core performs the write at the first edge n at which the
+       ``bx_start`` registered at edge n - 1 was low, or those registered at
+       n - 1 and n - 2 were both high. With regular framing that is the edge
+       that registers the first cycle of a crossing, and the new value
+       applies to that whole crossing and to every later one, and never to
+       part of a crossing. When ``bx_start`` is high in two cycles in a row
+       (a framing fault), a waiting write is performed at the end of the
+       second of them, and then applies from that crossing's second cycle.
    * - ``LATENCY`` write under traffic
      - Performed at the same edge as above, at the start of crossing k, or
        after a framing fault at the end of crossing k's first cycle. The

@@ -156,10 +156,10 @@ is read at the start of crossing k + 1, as below.
      - each lane's list register loads the list (or the empty list)
 
 The read address is formed in the cycle before m + 2 from the ``LATENCY``
-register as it stands after edge m, so a latency written at edge m applies
-from crossing k + 1 on. The capture registers load in every cycle, which
-needs no enable in front of them, and the lanes take the value of edge m + 3
-at edge m + 4.
+register as it stands after edge m + 1, so a latency written at edge m, or
+at edge m + 1 after a framing fault, applies from crossing k + 1 on. The
+capture registers load in every cycle, which needs no enable in front of
+them, and the lanes take the value of edge m + 3 at edge m + 4.
 
 **Smallest latency.** The Y lists of crossing j are sampled at its start
 plus 4 and written at the falling edge after that. The list of crossing
