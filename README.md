@@ -117,10 +117,9 @@ Known weaknesses of the testbench and the design, not mended:
 - A register access under regular framing takes eight `clk_fabric` cycles
   at worst, exactly the interface's bound.
 - The model lets a register write land at the edge that registers the
-  second of two `bx_start` cycles in a row, since the interface's general
-  rule allows any edge that registers a crossing's first cycle. The RTL
-  performs the write one edge later. The cluster of that cycle has a free
-  pair, so only CONTROL, LATENCY and X-plane MASK writes show the
+  second of two `bx_start` cycles in a row, one edge earlier than the
+  interface's rule (Ordering) and the RTL. The cluster of that cycle has a
+  free pair, so only CONTROL, LATENCY and X-plane MASK writes show the
   difference, and a design that performed a WEIGHTS, PENALTY or Y-plane
   MASK write one edge early would pass.
 - For a candidate with a free pair the bench checks the valid, the energy
