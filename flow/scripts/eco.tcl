@@ -73,8 +73,11 @@ est::set_parasitics_src placement
 # for 140 ps at the typical one. Each clock net with a pin above it (a clock
 # gate's output net, which the tree builder left without a buffer) gets a
 # clock buffer at its sinks' centre, and the gate then drives that buffer
-# alone.
+# alone. The net from the gate to the buffer then drives a clock buffer only,
+# so it is a trunk net and takes the trunk rule with the others (r22 left
+# clk_pin_slew_net_013222 without it, and the trunk check counted it).
 proc buffer_slow_clock_nets {limit} {
+  global trunk_nets
   set nets [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -96,9 +99,15 @@ proc buffer_slow_clock_nets {limit} {
     }
     set x [to_um [expr {$sx / $sinks}]]
     set y [to_um [expr {$sy / $sinks}]]
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -location [list $x $y] \
       -buffer_name clk_pin_slew_$count -net_name clk_pin_slew_net_$count
-    puts "clock net $name: $sinks sinks, buffer clk_pin_slew_$count at ($x, $y)"
+    set stem [$driver getNet]
+    if {$stem eq "NULL" || [$stem getName] eq $name} {
+      error "clock net $name: no new net between its driver and the buffer"
+    }
+    lappend trunk_nets $stem
+    puts "clock net $name: $sinks sinks, buffer clk_pin_slew_$count at ($x, $y), [$stem getName] a trunk net"
     incr count
   }
   puts "$count clock nets buffered for clock-pin slew"
@@ -249,6 +258,7 @@ puts "$inherited new nets take the guides of the net that they were split from"
 global_route -end_incremental -allow_congestion
 keep_guides $old_guides
 guide_detours
+straighten_detours 1
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 

@@ -7,6 +7,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant of a module. In r22 one
+# conb_1 drove the tie-high inputs of the four delay SRAM wrappers over
+# 1,484 um (u_delay_line/_323_), and the antenna rounds put 12 diodes and
+# most of their markers on that net. Each load gets a tie cell of its own
+# beside it, low outputs first as in the stock flow.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
 # Port buffers
 # buffer_ports passes over inputs under case analysis, so the test ports get
 # theirs by hand. Left to itself it picks a delay cell.

@@ -60,6 +60,10 @@ A synchronizer's first stage is a flop whose D comes from the other domain or fr
 
 The scan_enable net gets its own buffer tree, since `repair_design` made no progress in 15 minutes on a net with all 5,000 enables. Its leaves are clusters of at most 16 SCE pins from recursive bisection, each driven by a buf_8 at the cluster's centre, with buf_8 and buf_12 levels above them (584 buffers for 5,075 pins, clock gates included). With buf_4 leaves of 24 pins the enables saw about 1 ns of slew at the slow corner. `make check CHAINS_EXPECTED=1` then passes on `placed.odb`. The check follows a chain through the buffers that repair puts on its nets.
 
+## Placement
+
+`scripts/place.tcl` first gives each load of a tie cell a `conb_1` of its own beside it (`repair_tie_fanout`), then buffers the ports, repairs slew and capacitance and then setup on placement parasitics, and legalizes. Synthesis leaves one tie cell for each constant of a module: in r22 one `conb_1` drove the tie-high inputs of the four delay-SRAM wrappers over 1,484 um (`u_delay_line/_323_`), with 12 antenna diodes, and that net held most of the markers of the ECO's antenna rounds. In r23 the 10 tie cells became 38.
+
 ## Clock trees
 
 `cts.tcl` builds the `clk_core` tree by hand, in three layers, and `clk_fabric`'s as one level of leaf buffers.
@@ -118,6 +122,8 @@ Detailed routing starts only from a global route whose overflow, summed over the
 The detailed router takes one layer range for all nets, and the trunks' guides on met5 need met5 in it (DRT-0155). With that range it also drew 623 mm of signal wire on met5 in r06. The route stage therefore puts a routing obstruction on met5 everywhere except one band along each trunk guide, for the detailed route only, and removes the obstructions afterwards (`met5_keep_out` in `scripts/load.tcl`). The band lies in the gap between two straps nearest to the guide, centred on the gap's middle track and as tall as the trunk's width with its spacing on both sides. Before that, each trunk net's guides are drawn again as a comb (`trunk_guides` in `scripts/route.tcl`): met5 along the gcell row of a gap's middle track across all its pins, and met4 from that row down to each pin, one trunk per track. A comb is drawn only on a track from which no met4 leg crosses an SRAM, whose obstructions cover met1 to met4: in r12 the legs ran across the tables, and 906 of its 1,864 router markers were trunk wires shorted to the SRAMs or their supply rings. A net without such a track keeps the global router's guides where their met5 lies on a gap's middle row that no comb holds, and the rest of its met5 is dropped and joined again through such rows and met4 (`redraw_net` in `scripts/guides.tcl`), where a gcell on a row that another trunk holds costs 16 free ones. In r15 those nets kept all of their global-route guides, four met5 guides lay in rows with no gap (along the south edge, below the first full strap), the keep-out opened no band for them, and the router ended on 5 markers where two of them met a strap. For trunks, the die's south and north edges bound the first and last gaps like straps (`met5_straps 1`). On r15's global route the redraw leaves no met5 guide without a gap and shares 63 gcells of held rows, in the channels between two tables, where the combs hold every gap. Two gcells of met5 around each of the global router's guides let 184 signal nets onto met5 in r10, and the trunk's legs stepped from row to row.
 
 The global router also cuts through the notch, whose obstructions block every layer, and through the SRAMs, whose obstructions cover met1 to met4, wherever the gcells around them overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, and every cell on met1 to met4 whose centre lies in an SRAM, apart from a net's own pin gcells, and joins the pieces again by the cheapest way through clear gcells, on met3 and met4, or on met5 and met4 for a net routed on met5 (`guide_detours`; a turn costs four gcell steps). A guide node left in a blocked gcell stops the stage. On r10's trees the notch detours left no guide and no marker in the notch (r11). In r13, which had only those, 340 of the 782 markers were shorts between 15 signal nets and the delay SRAMs, along global-route guides that crossed the macros; on r12's tree database, rebuilt, the stage redrew 95 nets after the global route and 75 after antenna repair, and on r15's 106 and 91, after which r15's route had no net through an SRAM. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing. The detailed router writes a marker report every fourth iteration beside its final one (`route_drc.rpt-N.rpt` style names from the router), so that a long route can be followed by place and rule.
+
+Where gcells overflow, the global router's rounds of rip-up also send some nets far round them, and the detailed router follows their guides. In r21's route, which r22's ECO kept, 294 signal nets had wire longer than 1.8 times their pins' half perimeter and over 400 um more, and 169 of the 229 nets over the slew limit in r22's sign-off were among them: `u_config/net8091` joined two buffers 540 um apart along the channel between the lanes, its guides went up to the die's north edge and over to its west edge, and it got 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss with eleven antenna diodes. After `guide_detours`, the stage therefore drops every guide cell outside the pins' gcells of each signal net whose guides cover more gcells than 1.5 times the spanning tree of its pins' gcells plus 10, and at least 58 gcells (400 um) more, and joins the pins again, nearest first, on met3 and met4 through clear gcells (`straighten_detours` in `scripts/guides.tcl`; trunk nets and nets of over 200 pins are left alone). The detailed router then finds room near the straight way. On r21's trees the stage straightened 315 nets after the global route (405.6 mm of guides to 283.5 mm by the gcells they cover) and 289 after antenna repair, whose incremental route had sent most of them round again (r23). The ECO's incremental routes and antenna rounds straighten the nets that they reroute in the same way.
 
 ## Routed ECO
 
