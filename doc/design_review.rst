@@ -188,8 +188,8 @@ Floorplan review
 ----------------
 
 The floorplan of r07 (candidate h) was read against the requirements and
-the plan by a reviewer given only those two documents, before its first
-routed pass (r08). The findings and what covers each are below. R17 to R22
+the plan alone, with no other project file, before its first routed pass
+(r08). The findings and what covers each are below. R17 to R22
 are open, and their failing cases are the checks named in the last column.
 
 .. list-table::
@@ -282,8 +282,8 @@ Clock entry review
 Moving ``clk_core`` from the south edge's centre to the notch's south edge,
 5.5 um from its inner corner, took the latest sink from 3.528 to 3.184 ns
 at ss on placement parasitics (r09, trial a). Before it was adopted, the
-plan with that change was read against the requirements by a reviewer
-given only those two documents.
+plan with that change was read against the requirements alone, with no
+other project file.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +306,11 @@ given only those two documents.
        estimate at placement uses met3's resistance for the clock, and
        the routed stem runs on met4 and met5 at double width, so the
        insertion limit is judged on the routed database. On r09's the
-       latest sink is at 3.975 ns, so the limit is still missed, and the
-       trunk's horizontal legs on met3 are the next thing to change.
-     - ``make check-clock`` on r09 (fails, listed as pending).
+       latest sink came at 3.975 ns. The tree was rebuilt since (4 x 4
+       regions, compact taps, a buffer at the stem's end), and on r22's
+       routed database the latest sink comes at 3.455 ns at ss with max RC,
+       within the limit.
+     - ``make check-clock`` on r22 (passes; failed on r09).
    * - R27
      - An H-tree over the L's bounding box puts the north-east quarter's
        node inside the notch, and its branch runs about 350 um into it.
@@ -324,11 +326,11 @@ Outline review at 30%
 
 The outline for 30% (r11), with the candidate pins at the foot of the logic
 column, the SRAM faces snapped to the global-route grid and a placement
-density of 0.55, was read against the requirements by a reviewer given
-only those two documents. It recomputed the bounding box, the notch's
+density of 0.55, was read against the requirements and the plan alone, with
+no other project file. That reading recomputed the bounding box, the notch's
 share, the utilization table, the lane column, the channels' track counts,
-the port budgets and the farthest clock sink (2,980 um from the root on
-both outlines) and found them consistent. Its findings are below.
+the port budgets and the farthest clock sink (2,980 um from the root on both
+outlines) and found them consistent. Its findings are below.
 
 .. list-table::
    :header-rows: 1
