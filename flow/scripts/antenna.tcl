@@ -80,7 +80,6 @@ for {set round 0} {$round < $rounds} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
     keep_guides $old_guides
     guide_detours
-    straighten_detours 1
     trunk_rule_on $trunk_rule $trunk_nets
     check_placement
   }

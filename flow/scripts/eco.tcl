@@ -63,6 +63,76 @@ foreach inst [$block getInsts] {
 # every cell locked sets up without moving any; without it the first
 # inserted buffer ended the run (signal 8 in the placer's position check).
 detailed_placement
+
+# Drivers sized on the extracted wires
+# repair_design judges each net that it changes by the placement estimate,
+# a Steiner tree between the pins, but a net whose driver is only resized
+# keeps its route (its guides are kept below), detours and all. In r22 the
+# repair took a buf_4 to no larger size on u_lane0/net11041, whose 0.40 pF
+# of extracted wire includes a 450 um branch, and sign-off read 2.267 ns
+# at u_lane0/u_position_table/u_macro/din0[14]; on the same extracted
+# wires a buf_16 gives 0.698 ns. 62 of r22's 229 nets over the slew limit
+# had over 0.85 ns at the driver's own pin. So before repair_design, each
+# net with a pin over its slew or capacitance limit on the extracted
+# parasitics, driven by a buffer or inverter, gets the next larger size of
+# its driver's kind, in up to four passes, since a larger driver loads the
+# net before it. Clock nets are left to the trees. Resizing keeps
+# the extracted parasitics of the net (replace_cell leaves its pins).
+proc size_drivers_on_extraction {} {
+  set sizes [dict create buf {1 2 4 6 8 12 16} clkbuf {1 2 4 8 16} inv {1 2 4 6 8 12 16} clkinv {1 2 4 8 16}]
+  set resized 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set report [file join $::reports eco_sizing_$pass.rpt]
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+    set nets [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[llength $line] != 5 || [lindex $line 4] ne "(VIOLATED)"} {
+        if {[llength $line] == 5 && [string is double -strict [lindex $line 1]]} {
+          error "$report: unread line $line"
+        }
+        continue
+      }
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    close $channel
+    set count 0
+    dict for {name net} $nets {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_(\d+)$} $master -> kind size]} {
+        continue
+      }
+      set index [lsearch -exact [dict get $sizes $kind] $size]
+      if {$index < 0 || $index + 1 >= [llength [dict get $sizes $kind]]} {
+        continue
+      }
+      replace_cell [get_full_name $cell] sky130_fd_sc_hd__${kind}_[lindex [dict get $sizes $kind] $index+1]
+      incr count
+    }
+    puts "sizing on the extracted wires, pass $pass: [dict size $nets] nets over their limits, $count drivers one size up;\
+      slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+    incr resized $count
+    if {!$count} {
+      break
+    }
+  }
+  return $resized
+}
+
+size_drivers_on_extraction
 est::set_parasitics_src placement
 
 # Clock pins near the clock-pin slew limit
@@ -258,7 +328,6 @@ puts "$inherited new nets take the guides of the net that they were split from"
 global_route -end_incremental -allow_congestion
 keep_guides $old_guides
 guide_detours
-straighten_detours 1
 trunk_rule_on $trunk_rule $trunk_nets
 global_connect
 

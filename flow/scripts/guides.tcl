@@ -231,10 +231,9 @@ proc join_path {blocked pins met5 horizontal vertical tree targets box {held {}}
 # met5 for a net with guides on met5 and met3 otherwise. Guide cells on the
 # horizontal level in held_cells, which other nets hold, are dropped as
 # well, and a join steps through one only at the cost of held_cost steps.
-# With pins_only, every guide cell outside the pins' gcells is dropped.
 # Returns the number of cells dropped and added and of held cells taken by
 # joins, {0 0 0} when the net is left as it was.
-proc redraw_net {grid blocked net horizontal {held_cells {}} {held_cost 0} {pins_only 0}} {
+proc redraw_net {grid blocked net horizontal {held_cells {}} {held_cost 0}} {
   set tech [ord::get_db_tech]
   set horizontal_levels [horizontal_levels]
   set met3 [[$tech findLayer met3] getRoutingLevel]
@@ -259,8 +258,7 @@ proc redraw_net {grid blocked net horizontal {held_cells {}} {held_cost 0} {pins
     lassign [gcell_of $grid [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] x1 y1
     for {set x $x0} {$x <= $x1} {incr x} {
       for {set y $y0} {$y <= $y1} {incr y} {
-        if {[node_free $blocked $pins $met5 $level $x $y] && !($level >= $met5 && [dict exists $held_cells [list $x $y]])
-            && !($pins_only && ![dict exists $pins [list $x $y]])} {
+        if {[node_free $blocked $pins $met5 $level $x $y] && !($level >= $met5 && [dict exists $held_cells [list $x $y]])} {
           dict set nodes [list $level $x $y] 1
         } else {
           incr cut
@@ -536,122 +534,4 @@ proc legs_clear {grid macro_cells met4 nodes} {
     }
   }
   return 1
-}
-
-# Detoured nets
-# Where gcells overflow, the global router's rounds of rip-up send some nets
-# far round them, and the detailed router follows. In r21's route
-# u_config/net8091 joined two buffers 540 um apart along the channel between
-# the lanes, and its guides went up to the die's north edge and over to its
-# west edge: 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss at the far
-# buffer, with eleven antenna diodes. r22 kept 294 such nets (wire longer
-# than 1.8 times the pins' half perimeter and over 400 um more), 169 of the
-# 229 nets over the slew limit among them. A signal net whose guides cover
-# more gcells than 1.5 times the spanning tree of its pins' gcells plus 10,
-# and 58 gcells (400 um) more, keeps only the guide cells at its pins, and
-# the pins are joined again, nearest first, on met3 and met4 through free
-# gcells (redraw_net). The detailed router then finds room near the straight
-# way. Nets on met5 (trunks) and nets of over 200 pins are left alone.
-proc spanning_length {cells} {
-  set cells [dict keys $cells]
-  if {[llength $cells] < 2} {
-    return 0
-  }
-  set inside [list [lindex $cells 0]]
-  set outside [lrange $cells 1 end]
-  array set best {}
-  foreach cell $outside {
-    lassign $cell x y
-    lassign [lindex $inside 0] ix iy
-    set best($cell) [expr {abs($x - $ix) + abs($y - $iy)}]
-  }
-  set length 0
-  while {[llength $outside]} {
-    set nearest [lindex $outside 0]
-    foreach cell $outside {
-      if {$best($cell) < $best($nearest)} {
-        set nearest $cell
-      }
-    }
-    incr length $best($nearest)
-    set outside [lsearch -all -inline -not -exact $outside $nearest]
-    lassign $nearest nx ny
-    foreach cell $outside {
-      lassign $cell x y
-      set distance [expr {abs($x - $nx) + abs($y - $ny)}]
-      if {$distance < $best($cell)} {
-        set best($cell) $distance
-      }
-    }
-  }
-  return $length
-}
-
-proc straighten_detours {{unrouted_only 0}} {
-  set block [ord::get_db_block]
-  set met5 [[[ord::get_db_tech] findLayer met5] getRoutingLevel]
-  set grid [gcell_grid]
-  set blocked [blocked_cells $grid]
-  set straightened 0
-  set before 0
-  set after 0
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    if {$unrouted_only && [$net getWire] ne "NULL"} {
-      continue
-    }
-    set guides [$net getGuides]
-    if {![llength $guides] || [$net getITermCount] + [$net getBTermCount] > 200} {
-      continue
-    }
-    set cells [dict create]
-    set on_met5 0
-    foreach guide $guides {
-      set box [$guide getBox]
-      if {[[$guide getLayer] getRoutingLevel] >= $met5} {
-        set on_met5 1
-        break
-      }
-      lassign [gcell_of $grid [$box xMin] [$box yMin]] x0 y0
-      lassign [gcell_of $grid [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] x1 y1
-      for {set x $x0} {$x <= $x1} {incr x} {
-        for {set y $y0} {$y <= $y1} {incr y} {
-          dict set cells [list $x $y] 1
-        }
-      }
-    }
-    if {$on_met5} {
-      continue
-    }
-    set covered [dict size $cells]
-    set span [spanning_length [pin_cells $grid $net]]
-    if {$covered <= 1.5 * $span + 10 || $covered < $span + 58} {
-      continue
-    }
-    redraw_net $grid $blocked $net "" {} 0 1
-    set now [dict create]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lassign [gcell_of $grid [$box xMin] [$box yMin]] x0 y0
-      lassign [gcell_of $grid [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] x1 y1
-      for {set x $x0} {$x <= $x1} {incr x} {
-        for {set y $y0} {$y <= $y1} {incr y} {
-          dict set now [list $x $y] 1
-        }
-      }
-    }
-    incr straightened
-    incr before $covered
-    incr after [dict size $now]
-    if {[llength $names] < 4} {
-      lappend names [$net getName]
-    }
-  }
-  set pitch [to_um [dict get $grid pitch]]
-  puts [format "%d detoured nets straightened (%s), their guides from %.0f um to %.0f um" \
-    $straightened $names [expr {$before * $pitch}] [expr {$after * $pitch}]]
-  return $straightened
 }

@@ -25,7 +25,6 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 source [file join [file dirname [info script]] guides.tcl]
 
 guide_detours
-straighten_detours
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -89,7 +88,6 @@ set antenna_start [clock seconds]
 if {$antenna_repair} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
   guide_detours
-  straighten_detours
   check_placement
   puts "antenna repair took [expr {[clock seconds] - $antenna_start}] s"
 }

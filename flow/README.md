@@ -123,11 +123,13 @@ The detailed router takes one layer range for all nets, and the trunks' guides o
 
 The global router also cuts through the notch, whose obstructions block every layer, and through the SRAMs, whose obstructions cover met1 to met4, wherever the gcells around them overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, and every cell on met1 to met4 whose centre lies in an SRAM, apart from a net's own pin gcells, and joins the pieces again by the cheapest way through clear gcells, on met3 and met4, or on met5 and met4 for a net routed on met5 (`guide_detours`; a turn costs four gcell steps). A guide node left in a blocked gcell stops the stage. On r10's trees the notch detours left no guide and no marker in the notch (r11). In r13, which had only those, 340 of the 782 markers were shorts between 15 signal nets and the delay SRAMs, along global-route guides that crossed the macros; on r12's tree database, rebuilt, the stage redrew 95 nets after the global route and 75 after antenna repair, and on r15's 106 and 91, after which r15's route had no net through an SRAM. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing. The detailed router writes a marker report every fourth iteration beside its final one (`route_drc.rpt-N.rpt` style names from the router), so that a long route can be followed by place and rule.
 
-Where gcells overflow, the global router's rounds of rip-up also send some nets far round them, and the detailed router follows their guides. In r21's route, which r22's ECO kept, 294 signal nets had wire longer than 1.8 times their pins' half perimeter and over 400 um more, and 169 of the 229 nets over the slew limit in r22's sign-off were among them: `u_config/net8091` joined two buffers 540 um apart along the channel between the lanes, its guides went up to the die's north edge and over to its west edge, and it got 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss with eleven antenna diodes. After `guide_detours`, the stage therefore drops every guide cell outside the pins' gcells of each signal net whose guides cover more gcells than 1.5 times the spanning tree of its pins' gcells plus 10, and at least 58 gcells (400 um) more, and joins the pins again, nearest first, on met3 and met4 through clear gcells (`straighten_detours` in `scripts/guides.tcl`; trunk nets and nets of over 200 pins are left alone). The detailed router then finds room near the straight way. On r21's trees the stage straightened 315 nets after the global route (405.6 mm of guides to 283.5 mm by the gcells they cover) and 289 after antenna repair, whose incremental route had sent most of them round again (r23). The ECO's incremental routes and antenna rounds straighten the nets that they reroute in the same way.
+Where gcells overflow, the global router's rounds of rip-up also send some nets far round them, and the detailed router follows their guides. In r21's route, which r22's ECO kept, 294 signal nets had wire longer than 1.8 times their pins' half perimeter and over 400 um more, and 169 of the 229 nets over the slew limit in r22's sign-off were among them: `u_config/net8091` joined two buffers 540 um apart along the channel between the lanes, its guides went up to the die's north edge and over to its west edge, and it got 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss with eleven antenna diodes. The detours are the router's answer to the channels' load, though. In r23's first route the stage drew the guides of 315 such nets straight after the global route (every guide cell outside the pins' gcells dropped, and the pins joined again on met3 and met4 through clear gcells), and 289 again after antenna repair, whose incremental route had sent most of them round again; the detailed route then held 143,934 markers after its first iteration and 30,632 after its fourth, and it was stopped; the same trees with the detours kept gave 57,836 and 1,803, and a clean route after sixteen iterations (r23). The routing stage therefore keeps the detours, and the ECO deals with the nets that they leave over their limits (below).
 
 ## Routed ECO
 
 `scripts/eco.tcl` repairs the routed database on extracted parasitics, which `scripts/extract.tcl` writes in a run of its own first. A route that the detailed router left with violations (a non-empty `route_drc.rpt`) is passed on unchanged, since each incremental route on such a database reruns the whole detailed route; overflow that the global route left and the detailed router cleared does not count. Each corner is extracted with the kit's OpenRCX rules for its RC corner (`rules.openrcx.sky130A.max.calibre` at the slow corner, `min` at the fast one). With the fillers removed and an incremental global route open, every placed cell is locked before the repair. `repair_design` (slew and capacitance, with the test ports set free as in the earlier stages), `repair_timing -setup` and `repair_timing -hold` with a 0.05 ns margin run in turn, followed by detailed placement. The nets that the repair changes are estimated from placement (Steiner trees with the kit's wire RC), while the unchanged ones keep the extracted parasitics; with no source set, the resizer used wire load models for the changed nets, and r18's first repair left setup at ss at -1.711 ns after its route, against -0.433 ns before (`runs/r18_eco.rst`). A detailed placement with every cell locked comes first, since the source needs the placer's grid. Clock nets with a register clock pin above 0.240 ns at the slow corner (about 140 ps at the typical corner, which sign-off judges) get a clock buffer at their sinks' centre before the repair. Each net whose cells were added, resized or moved, and each net that gained or lost a pin, loses its wires, and the incremental global route and a detailed route with the met5 keep-out draw them again. That global route draws each net again on a map that the routed nets already fill, and sent many on long detours over met1 and met2 (in r19, a net whose driver had only been resized went from 1,677 um of guides to 5,437 um and from 0.323 to 0.696 pF, and setup at ss fell to -1.501 ns), so each rerouted net then gets its guides from the routing stage back: alone where its pins all lie in gcells that they cover, and with the new route's guides added where legalization moved a pin out of them; a new net that a buffer split off an old one takes the old net's guides beside the new route's (`keep_guides` in `scripts/eco_common.tcl`; `runs/r19_eco.rst`; this last part has not yet run in the stage). The antenna rounds do the same for the nets that gain diodes. In the antenna stage, antennas are checked and repaired, with a detailed route after each round, for `PSET_ANTENNA_ROUNDS` rounds (one by default). The repair's detailed route and every round's route but the last stop after iteration 6 (seven iterations; the router counts from 0), and only the last round's route runs to its end, since each later route goes on from the earlier wires and draws the trunk and the diode nets again; in r18 the repair's route alone had spent about three hours on 8 threads and still held 199 markers. Every route names its end iteration (64 when uncapped), since the router keeps the last one that it was given: in r19 the third round's route, called without it after two capped ones, stopped after iteration 6 with 1,558 markers. Each detailed route writes a marker report every fourth iteration (`eco_drc.rpt-N.rpt`, and `antenna_R_drc.rpt-N.rpt` in antenna round R) and prints its time and the markers left. Fillers and the supply connections close the antenna stage. Slack and electrical violations are reported on the parasitics before the repair, on a fresh extraction after its route, and on one at the end of the antenna stage. For legalization, the cells that the repair resized are set free with the new ones (locked with the rest, they left 334 overlaps in r16), and so are the unchanged cells, well taps apart, in the 10 um squares around each new or resized cell. With only the changed cells free, r17's legalization carried upsized buffers up to 167 um along the packed channel between lane 1's tables, and the detailed route stalled near 800 markers at that table's corner; with the neighbours free it had 183 after ten iterations, against 818 after nine, and none after seventeen (`runs/r17_eco.rst`). The stage's first run on a clean route, r16's, failed in its own detailed route: the router stopped with DRT-1010 (non-orthogonal wire) on 97 nets that the ECO had not touched. The cause was the extraction in the stage's own session: `extract_parasitics` puts every wire in its own order, and the router misreads some of the reordered paths (`runs/r16_route.rst`). With the extraction in a run of its own, the runs that followed read the database without the error. In r17 the repair's detailed route ended clean after 17 iterations (96 minutes), but the first antenna round's repair, with three iterations, dropped 1,588 diodes and 11 jumpers into the routed block, and its detailed route counted 30,624 markers after its first iteration; the run was stopped. On a detailed route the repair warns that it should make one iteration (GRT-0121), so each round now makes one, and the stage's rounds, each with a detailed route, take the place of the repair's own iterations. The ECO is three stages: `scripts/eco.tcl` writes the repaired placement with its guides (`5_3_unrouted.odb`), `scripts/eco_route.tcl` routes it and reports its timing on a fresh extraction (`5_3_repaired.odb`; both make up target `repair`), and `scripts/antenna.tcl` runs the antenna rounds and the fill on it (target `eco`), so that a change to a later stage redoes only that stage; the procedures they share are in `scripts/eco_common.tcl`. An incremental detailed route stops with DRT-1231 where the kept wires of a net touch one of its pins inside a worker's box that holds none of the pin's access points. In r22 the repair's route stopped so 70 s in, on the RESET_B pin of a flop that the repair had not touched, which reaches 55 nm past the edge of a box of the first iteration. The make rules of the two routing stages therefore run a stage again, up to six times, with the net of each such pin unrouted before its route. Antenna repair places only the diodes and keeps every other cell where it is. Before each round's detailed route the trunk nets lose their wires and are drawn again from their guides: in r18 a detailed route on the repaired database, written and read again, found 34 markers on trunk nets before any change and stopped with DRT-0206 (pins no longer reached on ten trunk nets and the fabric clock's port-buffer net) at the end of its third iteration, with or without an antenna repair, though the session that routed that database had ended clean; with the trunk nets' wires removed first it ran five iterations without the error (`runs/r18_eco.rst`). In r19 the whole stage ran with it, three rounds without DRT-0206 (160, 46 and 31 nets over the ratio, 24 after them), but its last route stopped early as said above. r22, on r21's route, was the first ECO to end on a clean route, with one antenna round, and the ECO has been on by default since (`PSET_ECO=off` passes the routed database on unchanged; `runs/r22_eco.rst`).
+
+Before `repair_design`, the repair sizes drivers on the extracted wires (`size_drivers_on_extraction` in `scripts/eco.tcl`). `repair_design` judges each net that it changes by the placement estimate, a Steiner tree between the pins, but a net whose driver is only resized keeps its route, detours and all, since its guides are kept. In r22 the repair left a `buf_4` on `u_lane0/net11041`, whose 0.40 pF of extracted wire includes a 450 um branch, and sign-off read 2.267 ns at `u_lane0/u_position_table/u_macro/din0[14]`; on the same extracted wires a `buf_16` gives 0.698 ns (`replace_cell` keeps the net's extracted parasitics). Each net with a pin over its slew or capacitance limit on the extracted parasitics, driven by a buffer or inverter and not a clock net, gets the next larger size of its driver's kind, in up to four passes. In a trial of r23 on r21's route the passes took 394, 200, 120 and 81 drivers one size up, the pins over the slew limit from 3,349 to 800 and those over the capacitance limit from 118 to 34, and setup at ss from -1.902 to -0.119 ns, before `repair_design` ran. Two trials of r23 on r21's route also unrouted the detoured nets and drew their guides straight for the ECO's route: with the 460 rerouted nets whose guides held a detour, the repair's detailed route counted over 77,000 markers in its first iteration, against 17,238 in r22; with only the 88 detoured nets still over their limits after the sizing, 34,145, 7,951, 5,758, 3,775 and 3,144 in its first five, against 17,238, 3,113, 2,379, 883 and 568 in r22. Both were stopped, and the ECO leaves the detours as they are.
 
 ## GDS
 
