@@ -9,10 +9,10 @@ that ends on met5. Nothing is shared between the copies inside the block, so
 every copy needs its own clocks, resets, AHB-Lite slave select and scan
 connections.
 
-The floorplan described here is the 30% outline of runs r11 to r22. The
-committed views are those of run r22, the routed ECO on r21's clean route
-of the current RTL and clock trees, and its sign-off figures are in the
-README's table and in ``runs/r22_eco.rst``. A few figures are still those
+The floorplan described here is the 30% outline of runs r11 to r23. The
+committed views are those of run r23, a clean route of the current RTL and
+clock trees with the routed ECO, and its sign-off figures are in the
+README's table and in ``runs/r23_eco.rst``. A few figures are still those
 of run r13, and are marked so. The block is **not signed off**, and the
 items under `Open items`_ are still to be closed.
 
@@ -178,8 +178,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. At the top, the registers that exchange
 data with a copy should therefore be clocked at that copy's mean arrival,
 and the spread of the port registers around it is the skew to allow for on
-those paths. Both figures are in `Routed figures`_. In r21 the spread of
-``clk_core``'s port registers is 0.199 ns at ss, with none of the 387 port
+those paths. Both figures are in `Routed figures`_. In r23 the spread of
+``clk_core``'s port registers is 0.331 ns at ss, with none of the 387 port
 registers over the 0.5 ns that the specification allows. For static timing
 the Liberty model carries the insertion delay of each clock pin as its
 minimum and maximum clock tree path, from the slow corner's max-RC
@@ -241,7 +241,7 @@ The supply can therefore be reached only on met5. A top-level met5 strap
 over the block must lie on one of the block's straps of the same net, or it
 will short to the other net.
 
-The IR figure of r13 feeds each rail over all of its met5 pin shapes with an
+The IR figure of r23 feeds each rail over all of its met5 pin shapes with an
 ideal supply, which is the best case. It says little until the real bump or
 pad positions are known and given to sign-off as sources. The budget is 3%
 of 1.8 V (54 mV) per rail for this level.
@@ -300,7 +300,7 @@ load the outputs with no more.
 the shift mode, because the scan flops' data checks stay live under
 ``scan_enable``.
 
-In r22 every port path meets its budget at ss, tt and ff (see `Routed
+In r23 every port path meets its budget at ss, tt and ff (see `Routed
 figures`_). The AHB-Lite slave
 decodes the address phase straight into its registered ``ahb_hreadyout``
 and ``ahb_hresp``, which leaves about 10 ns of the 20 ns period inside the
@@ -411,11 +411,11 @@ hold at the block's outputs.
 Routed figures
 --------------
 
-The figures below come from run r22 (``runs/r22_eco.rst``), the RTL of
-commit b061fea through the flow of commit a275080 to r21's clean route,
-then the routed ECO of commit c1e2236, and from its whole sign-off run,
-unless their source says otherwise. The port slacks marked "r22 hand-off"
-were read from r22's hand-off views, one corner in a session (``make
+The figures below come from run r23 (``runs/r23_eco.rst``), the RTL of
+commit b061fea through the flow of commit 6274fab, the routed ECO
+included, and from its whole sign-off run, unless their source says
+otherwise. The port slacks marked "r23 hand-off" were read from r23's
+hand-off views, one corner in a session (``make
 port-report``, with the hand-off SDC and each corner's SPEF). Figures that
 rest on the SRAMs' typical-only Liberty views are marked as estimates.
 
@@ -427,60 +427,60 @@ rest on the SRAMs' typical-only Liberty views are marked as estimates.
      - value
      - source
    * - ``clk_core`` mean arrival at the port registers
-     - 2.838 ns at ss, 1.598 ns at tt, 1.089 ns at ff
-     - r21 sign-off
+     - 2.861 ns at ss, 1.611 ns at tt, 1.098 ns at ff
+     - r23 sign-off
    * - ``clk_core`` port-register skew (limit 0.5 ns)
-     - 0.199 ns at ss, none of 387 port registers over; 0.101 ns at tt and
-       0.074 ns at ff
-     - r21 sign-off
+     - 0.331 ns at ss, none of 387 port registers over; 0.179 ns at tt and
+       0.116 ns at ff
+     - r23 sign-off
    * - ``clk_fabric`` mean arrival at the port registers
-     - 1.217 ns at ss, 0.671 ns at tt, 0.444 ns at ff
-     - r21 sign-off
+     - 1.201 ns at ss, 0.658 ns at tt, 0.435 ns at ff
+     - r23 sign-off
    * - insertion delay in the model, rising edge, ss with derates and max RC
-     - ``clk_core`` 2.266 to 3.348 ns, ``clk_fabric`` 0.967 to 1.213 ns
-     - r22 hand-off model
+     - ``clk_core`` 2.282 to 3.360 ns, ``clk_fabric`` 0.965 to 1.215 ns
+     - r23 hand-off model
    * - ``clk_core`` arrival at ss with max RC, earliest and latest sink,
        mean (limit 3.5 ns at the latest)
-     - latest 3.455 ns (r21: earliest 2.777 ns, latest 3.457 ns, mean
-       3.056 ns)
-     - r22, ``make check-clock``
+     - latest 3.469 ns (r22 3.455 ns; r21: earliest 2.777 ns, latest
+       3.457 ns, mean 3.056 ns)
+     - r23, ``make check-clock``
    * - clock-pin slew at tt (limit 150 ps)
-     - met; r21 had 158.37 ps on 8 of 5,033 pins, behind one clock-gate
-       net that the routed ECO buffered
-     - r22 sign-off
+     - 136.43 ps at the worst pin; r21 had 158.37 ps on 8 of 5,033 pins,
+       behind a clock-gate net that the routed ECO now buffers
+     - r23 sign-off
    * - clock trunk on met4 and met5 (limit 95%)
-     - 87.7% of 32,973 um
-     - r22, ``make check-trunk``
+     - 86.0% of 32,558 um
+     - r23, ``make check-trunk``
    * - setup at ss
-     - +0.048 ns, the worst of both modes (estimate)
-     - r22 sign-off
+     - +0.120 ns, the worst of both modes (estimate)
+     - r23 sign-off
    * - hold
-     - +0.051 ns, the worst of both modes and all corners; in func
-       +0.234 ns at ss, +0.122 ns at tt, +0.073 ns at ff
-     - r22 sign-off
+     - +0.076 ns, the worst of both modes and all corners; in func
+       +0.455 ns at ss, +0.182 ns at tt, +0.076 ns at ff
+     - r23 sign-off
    * - worst input setup slack at ss
-     - strip +4.492 ns, calorimeter +3.018 ns, AHB-Lite +8.039 ns,
-       ``scan_in`` +2.807 ns
-     - r22 hand-off
+     - strip +4.527 ns, calorimeter +2.994 ns, AHB-Lite +8.025 ns,
+       ``scan_in`` +2.753 ns
+     - r23 hand-off
    * - worst output setup slack at ss
-     - candidates +4.464 ns, AHB-Lite +8.464 ns, ``scan_out`` +2.529 ns
-     - r22 hand-off
+     - candidates +4.465 ns, AHB-Lite +8.462 ns, ``scan_out`` +2.646 ns
+     - r23 hand-off
    * - worst input hold slack at ff
-     - strip +0.234 ns, calorimeter +0.203 ns, AHB-Lite +0.152 ns,
-       ``scan_in`` +0.206 ns
-     - r22 hand-off
+     - strip +0.234 ns, calorimeter +0.222 ns, AHB-Lite +0.152 ns,
+       ``scan_in`` +0.162 ns
+     - r23 hand-off
    * - worst output hold slack at ff
-     - candidates +0.262 ns, AHB-Lite +0.268 ns, ``scan_out`` +0.477 ns
-     - r22 hand-off
+     - candidates +0.253 ns, AHB-Lite +0.265 ns, ``scan_out`` +0.456 ns
+     - r23 hand-off
    * - power, workload at tt
      - 135.3 mW (estimate)
-     - r21 sign-off
+     - r23 sign-off
    * - static IR drop per rail, fed over every met5 pin shape
      - 0.072%, 1.29 mV (estimate)
-     - r21 sign-off
+     - r23 sign-off
    * - cells, flops
-     - 62,621 routed cells, 5,033 flops
-     - r13
+     - 71,250 placed cells with taps, fill excluded, 5,033 flops
+     - r23 sign-off
 
 Timing through the SRAMs' read ports rests on the same typical views, with
 the 10% typical-view derate times the aging derate, and is an estimate too.
@@ -495,20 +495,21 @@ Open items
    * - item
      - figure and state
    * - antennas
-     - 42 nets over the antenna ratio, most into SRAM pins of the lanes'
-       tables (r22); DRC and LVS are clean and the detailed route ended
-       with no marker (r22)
+     - 52 nets over the antenna ratio, 45 of them into SRAM pins, mostly
+       on met4 (r23; r22 42); DRC and LVS are clean and the detailed route
+       ended with no marker (r23)
    * - setup inside the block
-     - met in both modes at every corner (r22, estimate)
+     - met in both modes at every corner (r23, estimate)
    * - clock trees
-     - trunk on met4 and met5 87.7% against 95%, and the routed ECO's
-       clock-pin-slew buffer net without the trunk rule (r22); the insertion
-       delay (3.455 ns against 3.5 ns at ss with max RC), the clock-pin slew
-       and the port-register skew pass (r22)
+     - trunk on met4 and met5 86.0% against 95% (r23); every trunk net has
+       the trunk rule, and the insertion delay (3.469 ns against 3.5 ns at
+       ss with max RC), the clock-pin slew and the port-register skew pass
+       (r23)
    * - slew and capacitance
-     - 1,196 pins over 0.9 ns and 21 over their capacitance limit at ss,
-       mostly SRAM pins, after one routed ECO round (r22,
-       ``runs/r22_eco.rst``)
+     - 525 pins over 0.9 ns and 10 over their capacitance limit at ss,
+       on nets that the router sent round the crowded channels, after the
+       routed ECO's sizing and repair (r23, ``runs/r23_eco.rst``; r22 1,196
+       and 21)
    * - outline
      - 30% starting utilization against the required 45%, and a bounding
        box of 4.112 mm2 against the goal of 3.903 mm2
@@ -522,7 +523,7 @@ Open items
      - on met5 only, so the top's grid must match the block's met5 tracks
        (27.2 um) over the block
    * - IR drop
-     - 0.072% with every met5 strap as a source (r21, estimate). The bump or
+     - 0.072% with every met5 strap as a source (r23, estimate). The bump or
        pad positions are needed for a meaningful figure.
    * - timing model
      - functional mode at ss only, late clock-to-output only, supplies
