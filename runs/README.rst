@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is written
-by ``signoff run signoff/pset.toml --record`` (r22). Later whole runs compare
+by ``signoff run signoff/pset.toml --record`` (r23). Later whole runs compare
 their figures with it.
 
 .. list-table::
@@ -233,3 +233,21 @@ their figures with it.
      - as r21
      - repair's route 310 markers after iteration 6 (DRT-1231 once, net unrouted, stage run again); three antenna rounds 307, 872 and 1,005 markers (stopped); one round 0 markers after 48 iterations, 42 antenna nets; DRC and LVS clean; latest clk_core sink 3.455 ns (max RC)
      - 508,055 at sign-off
+   * - r23a straight guides in the routing stage
+     - b061fea RTL, dce010e flow
+     - tie cells, trees, global route with 315 detoured nets drawn straight (289 again after antenna repair); detailed route stopped in its fifth iteration (``r23_eco.rst``)
+     - +1.052 after placement; -0.423 at global route
+     -
+     - +0.117 at global route
+     - 262 tracks by the congestion report after the trees
+     - 143,934, 70,469, 52,081 and 30,632 router markers after the first four iterations (stopped)
+     -
+   * - r23 tie cells and drivers sized on the extracted wires
+     - b061fea RTL, 6274fab flow (route stage stamp renewed, see ``r23_eco.rst``)
+     - every stage from placement to GDS with the routed ECO, hand-off views, whole sign-off run, design checks (``r23_eco.rst``)
+     - -0.243 before the ECO; +0.140 after the repair's route; +0.121 after the antenna stage; +0.120 at sign-off (worst of both modes)
+     - -0.889 before the ECO; 0 at sign-off
+     - +0.076 at sign-off
+     - 262 tracks by the congestion report after the trees
+     - route 0 markers after sixteen iterations; repair's route 159 after iteration 6 (DRT-1231 once); antenna round 0 after fourteen, 52 antenna nets; DRC and LVS clean; latest clk_core sink 3.469 ns (max RC)
+     - 509,336 at sign-off

@@ -45,8 +45,9 @@ global route (315 nets, 405.6 mm of guide gcells to 283.5 mm) and again
 after antenna repair (289 nets, whose incremental route had sent most of
 them round again). On 14 threads the detailed route counted 143,934,
 70,469, 52,081 and 30,632 markers after its first four iterations, and
-about 25,000 well into the fifth after 13 minutes, where r21's had 58,968
-and 2,028. It was stopped. The detours are the global router's answer to
+about 25,000 well into the fifth after 13 minutes. r21's route had 58,968
+and 7,593 after its first and fourth, and 2,028 after its fifth, and r23's
+own route with the detours kept 57,836, 7,482 and 1,803. It was stopped. The detours are the global router's answer to
 the channels' load, and the straight guides put that load back.
 
 Two trials of the ECO on r21's route, with scripts of the working tree,

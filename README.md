@@ -8,9 +8,9 @@ cluster picks the X-Y cluster pair closest to the projected road. It is one
 flat hardened level, `pset`, with eight SRAM macros, on sky130hd at
 80.16 MHz under the long-life (aging-derated) grade.
 
-![pset after routing](runs/r22_routed.png)
+![pset after routing](runs/r23_routed.png)
 
-Run r22 after routing: an L outline with the link receiver's notch (empty)
+Run r23 after routing: an L outline with the link receiver's notch (empty)
 in the north-east, both lanes' tables stacked on the west side with the
 lane logic in the column beside them, the four delay-line SRAMs in the
 south-east arm and the finders' band under the notch. The route is clean:
@@ -18,49 +18,45 @@ the detailed router ended with no marker, and sign-off's DRC and LVS pass.
 
 ## Targets and results
 
-Figures come from run r22 unless a row says otherwise: the RTL of commit
-b061fea through the flow of commit a275080 on the 30% outline to a clean
-route (run r21, `make place NUM_CORES=10`, then `make route NUM_CORES=11`),
-then the routed ECO on that route with the scripts of commit c1e2236
-(`make eco NUM_CORES=14`: repair on extracted parasitics, its route, one
-antenna round and fill), the hand-off views rebuilt from it (`make
-handoff-views`), the whole sign-off run on its database and GDS (`signoff
-run signoff/pset.toml -j 14 --record`) and `make -k design-checks
-CHAINS_EXPECTED=1` (record: `runs/r22_eco.rst`). The block is **not signed
-off**. The whole run ended in SIGNOFF FAIL, since
-slack and clocks now pass and their pending rows had to go: 25 checks
-passed, and antenna, electrical and goals are open, each listed in
-`signoff/pending` (those two rows are removed; slack and clocks then
-passed alone with `--only slack,clocks`), as are the project's own
-misses.
+Figures come from run r23 unless a row says otherwise: the RTL of commit
+b061fea through the flow of commit 6274fab on the 30% outline, from
+placement on (`make route NUM_CORES=8`, then `make gds NUM_CORES=14`,
+which runs the routed ECO: drivers sized on the extracted wires, repair,
+its route, one antenna round and fill), the hand-off views rebuilt from it
+(`make handoff-views`), the whole sign-off run on its database and GDS
+(`signoff run signoff/pset.toml -j 10 --record`) and `make -k
+design-checks CHAINS_EXPECTED=1` (record: `runs/r23_eco.rst`). The block is
+**not signed off**. The whole run ended in SIGNOFF OPEN: 27 checks passed,
+and antenna, electrical and goals are open, each listed in
+`signoff/pending`, as are the project's own misses.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | +0.048 ns at sign-off, the worst of both modes (estimate, the SRAMs' views are typical only; r21 -1.902 ns before the routed ECO) | r22 |
-| scan shift, setup at ss | 40 ns, slack >= 0 | met at sign-off (r21 -0.076 ns) | r22 |
-| hold at ss, tt and ff | >= 0 | +0.051 ns, the worst of both modes and all corners; func +0.234, +0.122 and +0.073 ns | r22 |
-| recovery and removal at ss | >= 0 | met at sign-off | r22 |
-| calorimeter clusters per crossing | >= 4 | 4.0 | r22, bench `test=workload` |
-| pair scores per cycle | >= 50 | 50 | r22, bench `test=workload` |
-| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r22, bench (all runs) |
-| line and branch coverage | 90% | 99.32% and 99.11% in r21's run of fifteen scenarios; r22's run of eighteen passed the limit, its percentages not read out | r21, r22, `signoff` coverage |
-| mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20; r22's run passed with the same two survivors (3 and 30) | r21, r22, `signoff` mutants |
-| surviving mutants proved equivalent | each one | 2 of 2: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:146` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period); the `abandoned` proof of `pset_cdc_handshake.sv:155` also holds | r22, `make check-mutants` |
-| timing exceptions match their reasons | each one | all ten, in both modes | r22, `make check-exceptions` |
-| cells | about 35,000 (locked size 70,000) | 55,788 synthesized | r22 |
+| core clock, setup at ss 1.60 V 100 C with OCV, aging and 0.37 ns uncertainty | 12.475 ns, slack >= 0 | +0.120 ns at sign-off, the worst of both modes (estimate, the SRAMs' views are typical only; r22 +0.048 ns) | r23 |
+| scan shift, setup at ss | 40 ns, slack >= 0 | met at sign-off (+1.004 ns) | r23 |
+| hold at ss, tt and ff | >= 0 | +0.076 ns, the worst of both modes and all corners; func +0.455, +0.182 and +0.076 ns | r23 |
+| recovery and removal at ss | >= 0 | met at sign-off | r23 |
+| calorimeter clusters per crossing | >= 4 | 4.0 | r23, bench `test=workload` |
+| pair scores per cycle | >= 50 | 50 | r23, bench `test=workload` |
+| latency, calorimeter pin register to candidate register | <= 10 cycles | 9 | r23, bench (all runs) |
+| line and branch coverage | 90% | 99.32% and 99.11% (eighteen scenarios) | r23, `signoff` coverage |
+| mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20; survivors 3 and 30 | r23, `signoff` mutants |
+| surviving mutants proved equivalent | each one | 2 of 2: `pset_lane_score.sv:175` by `mutants/unkept_score`, `pset_cdc_handshake.sv:146` by `mutants/seen_low` (assumes a `clk_core` edge in every `clk_fabric` period); the `abandoned` proof of `pset_cdc_handshake.sv:155` also holds | r23, `make check-mutants` |
+| timing exceptions match their reasons | each one | all ten, in both modes | r23, `make check-exceptions` |
+| cells | about 35,000 (locked size 70,000) | 55,788 synthesized | r23 |
 | starting utilization | 45% | 30.0% (miss, listed as pending: 45% does not route) | r07, r11, r13, project check |
-| die area (bounding box) | <= 3.903 mm2 | 4.112 mm2, 2168.90 x 1895.84 um (miss, listed as pending) | r22, `signoff` goals |
-| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r22, `make check-scan` |
-| clock insertion delay, ss with max RC | <= 3.5 ns | 3.455 ns at the latest sink (r21 3.457 ns) | r22, `make check-clock` |
-| clock-pin slew, tt | <= 150 ps | met at sign-off, after the ECO buffered the one clock-gate net behind r21's eight pins over (r21 158.37 ps) | r22, `signoff` clocks |
-| port-register skew, ss | <= 0.5 ns | met at sign-off (r21 0.199 ns) | r22, `signoff` clocks |
-| clock trunk on met4/met5 at double width | >= 95% | 87.7% of 33.0 mm (miss; r21 89.5%); the ECO's clock-pin-slew buffer net has no trunk rule; 15 signal or leaf nets with wire above met4 | r22, `make check-trunk` |
-| global route overflow | 0 before detailed routing | 242 tracks by the router's congestion report after the trees (miss; cleared by the detailed router) | r21 |
-| detailed-route markers | 0 | 0 after the antenna round's 48 iterations (r21 0 after twelve) | r22 |
-| static IR drop per rail | <= 3% | met at 135.3 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r22, `signoff` ir |
-| slew and capacitance | 0.9 ns, library limits | 1,196 and 21 pins over at ss, worst an SRAM data input at 2.267 ns and an SRAM read output at 143.6 fF (miss; r21 3,349 and 118) | r22, `signoff` electrical |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, 42 antenna nets (miss; r21 189) | r22 |
-| no control output unknown after reset (four-state) | none | none | r22, `make check-reset` |
+| die area (bounding box) | <= 3.903 mm2 | 4.112 mm2, 2168.90 x 1895.84 um (miss, listed as pending) | r23, `signoff` goals |
+| scan | 16 chains, core chains balanced | 15 core chains of 326 or 327, fabric chain of 141, all shifted through | r23, `make check-scan` |
+| clock insertion delay, ss with max RC | <= 3.5 ns | 3.469 ns at the latest sink (r22 3.455 ns) | r23, `make check-clock` |
+| clock-pin slew, tt | <= 150 ps | 136.43 ps at the worst pin, with the ECO's buffers on two clock-gate nets | r23, `signoff` clocks |
+| port-register skew, ss | <= 0.5 ns | 0.331 ns for `clk_core` | r23, `signoff` clocks |
+| clock trunk on met4/met5 at double width | >= 95% | 86.0% of 32.6 mm (miss; r22 87.7%); pin access on met1 to met3 alone is over 5%; every trunk net has the rule; 20 signal or leaf nets with wire above met4 | r23, `make check-trunk` |
+| global route overflow | 0 before detailed routing | 262 tracks by the router's congestion report after the trees (miss; cleared by the detailed router) | r23 |
+| detailed-route markers | 0 | 0 after the antenna round's fourteen iterations (route: 0 after sixteen) | r23 |
+| static IR drop per rail | <= 3% | met, 0.072% at 135.3 mW, fed over every met5 pin shape (estimate, typical SRAM views) | r23, `signoff` ir |
+| slew and capacitance | 0.9 ns, library limits | 525 and 10 pins over at ss, worst a buffer input at 2.682 ns and an SRAM read output at 116.1 fF (miss; r22 1,196 and 21) | r23, `signoff` electrical |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, 52 antenna nets (miss; r22 42) | r23 |
+| no control output unknown after reset (four-state) | none | none | r23, `make check-reset` |
 
 ## Status
 
@@ -70,10 +66,11 @@ table (`doc/design_review.rst`, R1 to R38, with R28 open), the full RTL
 under a stuck `bx_start`), the reference model and the self-checking
 testbench with twelve runs of eighteen scenarios, the constraints of both
 modes and the check of their exceptions, the flow from synthesis to GDS
-with a clean detailed route, DRC and LVS (r21), the routed ECO (r22), the designed clock trees
+with a clean detailed route, DRC and LVS (r21, r23), the routed ECO (r22,
+r23), the designed clock trees
 (insertion delay at the slow corner with max RC, port-register skew and
 hold pass), the hand-off views (`make handoff`, with the LEF abstract of
-the L and the slow-corner model committed in `views/`, rebuilt from r22),
+the L and the slow-corner model committed in `views/`, rebuilt from r23),
 the integration notes (`doc/integration.rst`), the proofs of the surviving
 mutants (`make check-mutants`), and CI.
 
@@ -85,23 +82,24 @@ starts at 30%, and both the utilization and the die area, 5.4% over its
 goal, are listed as pending. The RTL change in the lanes that the
 fallback allows has not been made.
 
-r21 laid out the mended RTL with the current clock tree: 4 x 4 regions,
-four trunk inverters to every tap, taps that serve leaf drivers within
-300 um, a leg inverter for each input of a quarter and a buffer at the
-stem's end (`flow/README.md`, Clock trees). r22 runs the routed ECO on
-r21's route (`runs/r22_eco.rst`): a repair on extracted parasitics, its
-route, one antenna round and fill. It is the first ECO to end on a clean
-route. Two changes made that possible. An incremental route that stops
-with DRT-1231 on a kept net's pin now runs again with that net unrouted,
-and the antenna stage makes one round instead of three, since each further
-round left more markers than the one before. On OpenROAD's extraction the
-ECO took setup at ss in func from -1.902 to +0.050 ns, the antenna nets
-from 189 to 42 and the pins over the slew limit from 3,349 to 1,194.
-The whole sign-off run on r22 passes setup (+0.048 ns), hold (+0.051 ns)
-and the clock checks, and leaves 42 antenna nets, 1,196 slew and 21
-capacitance pins, mostly at SRAM pins, and the die area open. The clock insertion delay passes at 3.455 ns at ss with
-max RC. The trunk's met4/met5 share stays a miss (87.7%), and the ECO's
-clock-pin-slew buffer net has no trunk rule.
+r23 (`runs/r23_eco.rst`) redoes placement, the trees, the route and the
+routed ECO with two changes. Each tie load now has a tie cell of its own,
+which took away the one tie net that spanned the delay line. And the ECO
+sizes drivers on the extracted wires before `repair_design`, since a net
+whose driver is only resized keeps its routed wire, while the resizer
+judged it by a Steiner tree. On the r23 route the sizing took the pins over
+the slew limit from 3,502 to 647 before the repair. The whole sign-off run
+passes setup (+0.120 ns), hold (+0.076 ns) and the clock checks, and the
+pins over the slew and capacitance limits at ss fell from r22's 1,196 and
+21 to 525 and 10. The antenna nets rose from 42 to 52, 45 of them at SRAM
+pins, and the die area is still open. The misses left lie on nets that the
+global router sent far round the crowded channels between the tables and
+at the delay SRAMs' faces. Drawing those nets straight, in the routing
+stage (r23a) or in the ECO, stalled the detailed route: 30,632 markers
+after four iterations against 7,482. The channels need more room, which is
+a floorplan change not yet made. The trunk's met4/met5 share stays a miss
+(86.0%): the pin access on met1 to met3 at the trunk cells alone is over
+the 5% that the limit leaves.
 
 Also open: release 1.0, which waits for closure's final whole run. The
 reviews of the floorplan (R17 to R25), of the clock entry (R26, R27) and
@@ -109,8 +107,8 @@ of the 30% outline (R28 to R38; R28, the lower delay SRAMs' write data
 route, stays open) are in `doc/design_review.rst`. Earlier records:
 `runs/r13_routed_pass.rst` (the last capped pass), `runs/r14_route_trial.rst`,
 `runs/r15_route.rst`, `runs/r16_route.rst` (the first clean route), the
-ECO trials `runs/r17_eco.rst` to `runs/r19_eco.rst` and r21's route
-(`runs/r21_route.rst`).
+ECO trials `runs/r17_eco.rst` to `runs/r19_eco.rst`, r21's route
+(`runs/r21_route.rst`) and r22's ECO (`runs/r22_eco.rst`).
 
 Known weaknesses of the testbench and the design, not mended:
 

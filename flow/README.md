@@ -123,7 +123,7 @@ The detailed router takes one layer range for all nets, and the trunks' guides o
 
 The global router also cuts through the notch, whose obstructions block every layer, and through the SRAMs, whose obstructions cover met1 to met4, wherever the gcells around them overflow, since it prices a blocked gcell like a full one. After the global route and after each round of antenna repair, the stage drops every guide cell whose centre lies in the notch, and every cell on met1 to met4 whose centre lies in an SRAM, apart from a net's own pin gcells, and joins the pieces again by the cheapest way through clear gcells, on met3 and met4, or on met5 and met4 for a net routed on met5 (`guide_detours`; a turn costs four gcell steps). A guide node left in a blocked gcell stops the stage. On r10's trees the notch detours left no guide and no marker in the notch (r11). In r13, which had only those, 340 of the 782 markers were shorts between 15 signal nets and the delay SRAMs, along global-route guides that crossed the macros; on r12's tree database, rebuilt, the stage redrew 95 nets after the global route and 75 after antenna repair, and on r15's 106 and 91, after which r15's route had no net through an SRAM. The procedures live in `scripts/guides.tcl`, which the ECO stage also sources, so that its incremental global routes and antenna rounds redraw their guides in the same way. Around those incremental routes the ECO takes the trunk rule off its nets and puts it back before detailed routing. The detailed router writes a marker report every fourth iteration beside its final one (`route_drc.rpt-N.rpt` style names from the router), so that a long route can be followed by place and rule.
 
-Where gcells overflow, the global router's rounds of rip-up also send some nets far round them, and the detailed router follows their guides. In r21's route, which r22's ECO kept, 294 signal nets had wire longer than 1.8 times their pins' half perimeter and over 400 um more, and 169 of the 229 nets over the slew limit in r22's sign-off were among them: `u_config/net8091` joined two buffers 540 um apart along the channel between the lanes, its guides went up to the die's north edge and over to its west edge, and it got 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss with eleven antenna diodes. The detours are the router's answer to the channels' load, though. In r23's first route the stage drew the guides of 315 such nets straight after the global route (every guide cell outside the pins' gcells dropped, and the pins joined again on met3 and met4 through clear gcells), and 289 again after antenna repair, whose incremental route had sent most of them round again; the detailed route then held 143,934 markers after its first iteration and 30,632 after its fourth, and it was stopped; the same trees with the detours kept gave 57,836 and 1,803, and a clean route after sixteen iterations (r23). The routing stage therefore keeps the detours, and the ECO deals with the nets that they leave over their limits (below).
+Where gcells overflow, the global router's rounds of rip-up also send some nets far round them, and the detailed router follows their guides. In r21's route, which r22's ECO kept, 294 signal nets had wire longer than 1.8 times their pins' half perimeter and over 400 um more, and 169 of the 229 nets over the slew limit in r22's sign-off were among them: `u_config/net8091` joined two buffers 540 um apart along the channel between the lanes, its guides went up to the die's north edge and over to its west edge, and it got 2,365 um of wire, 0.55 pF and 2.06 ns of slew at ss with eleven antenna diodes. The detours are the router's answer to the channels' load, though. In r23's first route the stage drew the guides of 315 such nets straight after the global route (every guide cell outside the pins' gcells dropped, and the pins joined again on met3 and met4 through clear gcells), and 289 again after antenna repair, whose incremental route had sent most of them round again; the detailed route then held 143,934 markers after its first iteration and 30,632 after its fourth, and it was stopped; the same trees with the detours kept gave 57,836 and 7,482, and a clean route after sixteen iterations (r23). The routing stage therefore keeps the detours, and the ECO deals with the nets that they leave over their limits (below).
 
 ## Routed ECO
 
