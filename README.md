@@ -157,7 +157,7 @@ minutes. Side by side they took 22 minutes on 3 threads for commit
 77c6b55 with the same repair run beside them, against a goal of about 20.
 A clean clone of commit 25e10ba, whose bench had fifteen scenarios, took
 24 minutes on 4 threads. With eighteen, a clean clone of commit 9ef5075
-took 32 minutes on 4 threads, beside a routed ECO on 14. Most of the
+took 32 minutes on 4 threads, beside a routed ECO on 14. A clean clone of commit e48aa06 took 36 minutes on 4 threads, beside the whole sign-off run on 10. Most of the
 function part is sign-off's Verilator build of the bench and its mutant
 runs. Synthesis runs as one job inside the flow's make, since the flow's
 rule for the netlist and its SDC is not a grouped target and, under
